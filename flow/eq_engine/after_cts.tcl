@@ -80,6 +80,31 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
+# one load on the clk port
+# The tree builder hung a delay buffer and its root buffer on the port, 7 um
+# apart; behind the top's long clock wire their arrivals parted by 18 ps
+# (check-flat-1). A root buffer at the pin takes every load of the port, so
+# the top sees one pin load and every register sits behind the same wire.
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set port_loads [$port_net getITerms]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ENGINE_CLOCK_BUFFER)] clkbuf_port_clk]
+set root_net [odb::dbNet_create $block clknet_port_clk]
+$root_net setSigType CLOCK
+foreach iterm $port_loads {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+set core [$block getCoreArea]
+lassign [centre [$port getBBox]] px py
+$root setLocation [expr {max([$core xMin], $px - round(1.0 * $dbu))}] [$core yMin]
+$root setPlacementStatus PLACED
+global_connect
+utl::info FLW 935 [format "clk port drives clkbuf_port_clk at (%.2f, %.2f) um, which takes the port's %d loads" \
+    [expr {[lindex [$root getLocation] 0] / double($dbu)}] [expr {[lindex [$root getLocation] 1] / double($dbu)}] [llength $port_loads]]
+
 # gated branches level with the free tree
 # The tree builder leaves the registers behind clock gates about 10 ps ahead
 # of the free ones. Scan links and port paths between the two then need hold

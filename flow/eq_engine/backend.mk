@@ -15,3 +15,11 @@ export ENGINE_GATE_STEP_PS = 9
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_DIR)/fastroute.tcl
+
+# setup margin
+# Routed and extracted, the SRAM write-data paths read up to 50 ps worse than
+# at global route (eq_engine-route-3), and flat timing with the top needs 10 to
+# 15 ps more. The repairs at the clock tree and global route keep 30 ps, and
+# the ECO's threshold-voltage swaps keep 15 ps on the routed database.
+export SETUP_SLACK_MARGIN = 30
+export ECO_SETUP_MARGIN_PS = 15

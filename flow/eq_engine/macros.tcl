@@ -12,7 +12,8 @@ if {[llength $srams] != $sram_count} {
 }
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 
-# stack against the east and north core edges, R0 so the pins face the strip
+# stack against the east and north core edges, R0 so the pins face the strip,
+# with a gap of sram_gap between them
 # y steps of 0.048 keep the SRAM pins on the M4 tracks
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,10 +22,12 @@ set height [expr {round($sram_height * $dbu)}]
 set track [expr {round(0.048 * $dbu)}]
 set x [expr {[$core xMax] - $width}]
 set y [expr {([$core yMax] - $height) / $track * $track}]
+# a whole number of tracks between the SRAMs (sram_gap in outline.tcl)
+set gap [expr {int(ceil(round($sram_gap * $dbu) / double($track))) * $track}]
 
 foreach inst $srams {
     place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -orientation R0
-    set y [expr {$y - $height}]
+    set y [expr {$y - $height - $gap}]
 }
 
 # density screen over the south-west corner

@@ -13,10 +13,15 @@ set sram_count 2
 set halo_west 3.0
 set halo_south 2.0
 
+# gap between the stacked SRAMs, 20 M4 tracks: the upper SRAM's rd_out[0] pin
+# lies 48 nm above its bottom edge, and flush against the lower SRAM's M4
+# obstruction no route to it is clean (eq_engine-route-3)
+set sram_gap 0.96
+
 set margin 0.54
 set row_height 0.27
 
-set macro_block [expr {($sram_width + $halo_west) * ($sram_count * $sram_height + $halo_south)}]
+set macro_block [expr {($sram_width + $halo_west) * ($sram_count * $sram_height + ($sram_count - 1) * $sram_gap + $halo_south)}]
 set free_area [expr {$std_cell_area / $utilization}]
 set core_area [expr {$free_area + $macro_block}]
 
@@ -48,11 +53,13 @@ if {[info exists argv0] && [file tail $argv0] eq "outline.tcl"} {
         core { puts [join [lmap v $core_box {format %.3f $v}]] }
         halo_x { puts $halo_west }
         halo_y { puts $halo_south }
+        gap { puts $sram_gap }
         default {
             puts [format "standard cells %.0f um2 at %.2f: free area %.0f um2" $std_cell_area $utilization $free_area]
             puts [format "SRAM block with keep-outs %.0f um2, core %.0f um2" $macro_block $core_area]
             puts [format "core %.2f x %.2f um, die %.2f x %.2f um, strip beside the SRAMs %.2f um" \
                 $core_width $core_height $die_width $die_height $strip_width]
+            puts [format "die area %.0f um2" [expr {$die_width * $die_height}]]
             puts [format "top with %.0f um channels and a %.0f um spine: %.2f to 1" $channel $spine $top_ratio]
         }
     }
