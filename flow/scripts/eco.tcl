@@ -9,22 +9,32 @@
 # of a cell share one layout apart from the implant, so a swap moves no pin and
 # needs no new routing; the stage checks that. It writes 5_route.odb, which the
 # finish stage reads. ECO_SDC names the level's SDC.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set results $::env(RESULTS_DIR)
 set ::results $results
+read_db $results/5_3_fillcell.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
 
 # parasitics from flow/scripts/eco_extract.tcl, run before this in a session of
 # its own: extraction here would reorder the wires that this stage writes
 foreach corner {slow fast} {
     read_spef -corner $corner $results/5_3_fillcell.spef
 }
+
+# port budgets on the extracted tree
+# The flow's 5_route.sdc holds the budgets that the clock-tree stage set against
+# its estimated tree; with them the ECO met hold on a scan input that signoff,
+# which sets them on its own extracted tree, missed by 6.9 ps
+# (leshan_eq-signoff-1). The level's SDC sets them afresh here.
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 proc figures {when} {
     foreach corner {slow fast} {
@@ -75,12 +85,15 @@ proc stages {end} {
     return $result
 }
 
-# setup: on each failing path, the slowest stage that has a faster flavour takes it.
+# setup: on each path under ECO_SETUP_MARGIN_PS (0 if unset), the slowest stage
+# that has a faster flavour takes it.
 # The resizer's own swap move needs estimated parasitics, which would replace the
 # extracted ones.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 0}]
 set setup_swaps 0
 for {set pass 0} {$pass < 40} {incr pass} {
-    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max -0.0001]
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max [expr {$setup_margin - 0.0001}]]
     if {![llength $ends]} {
         break
     }
@@ -142,7 +155,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 
 # hold: on each failing path, a driving stage or the launching register takes
 # a slower flavour, or the capturing register a faster one (a smaller hold time); a swap is kept only
-# if the worst hold slack improves and setup still holds
+# if the worst hold slack improves and setup keeps its margin (or what it had)
 set hold_swaps 0
 for {set pass 0} {$pass < 10} {incr pass} {
     set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max -0.0001]
@@ -170,12 +183,13 @@ for {set pass 0} {$pass < 10} {incr pass} {
                 continue
             }
             set hold [sta::worst_slack -min]
+            set setup_floor [expr {min($setup_margin, [sta::worst_slack -max])}]
             replace_cell $inst $other
             set setup_after [sta::worst_slack -max]
             set hold_after [sta::worst_slack -min]
             utl::info FLW 978 [format "eco hold: %s %s to %s, setup %.2f ps, hold %.2f to %.2f ps" \
                 $name $master $other $setup_after $hold $hold_after]
-            if {$setup_after < 0 || $hold_after <= $hold} {
+            if {$setup_after < $setup_floor || $hold_after <= $hold} {
                 replace_cell $inst $master
                 continue
             }
