@@ -126,3 +126,4 @@ pictures:
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/leshan_eq.boxes doc/leshan_eq_place.png 900
 	$(PYTHON_EXE) scripts/gds_picture.py $(ENGINE_RESULTS)/6_final.gds doc/eq_engine_route.png 260
 	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_RESULTS)/6_final.gds doc/leshan_eq_route.png 900
+include flow/handoff.mk

@@ -1,0 +1,112 @@
+# hand-off views of both levels, from the routed databases that signoff judged
+HANDOFF_OUT ?= build/handoff
+HANDOFF_ENGINE ?= $(ENGINE_RESULTS)
+HANDOFF_TOP ?= $(TOP_RESULTS)
+HANDOFF_ENGINE_SIGNOFF ?= build/signoff/eq_engine
+HANDOFF_TOP_SIGNOFF ?= build/signoff/leshan_eq
+
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift bist
+HANDOFF_ENGINE_DIR = $(HANDOFF_OUT)/eq_engine
+HANDOFF_TOP_DIR = $(HANDOFF_OUT)/leshan_eq
+HANDOFF_LOGS = $(HANDOFF_OUT)/logs
+
+# signoff's extraction corner of each view corner
+handoff_tag = $(if $(filter slow,$(1)),SS,$(if $(filter typ,$(1)),TT,FF))
+
+# $(call handoff_session,SCRIPT,LOG,ENVIRONMENT): one openroad session, its output removed if it fails
+handoff_session = @mkdir -p $(HANDOFF_LOGS); \
+    env FLOW_HOME=$(FLOW_HOME) $(3) openroad -no_init -no_splash -exit -threads 1 scripts/$(1) \
+        >$(HANDOFF_LOGS)/$(2).log 2>&1 || { rm -f $@; grep -h '^handoff:' $(HANDOFF_LOGS)/$(2).log; \
+        echo "handoff: $(2) failed, see $(HANDOFF_LOGS)/$(2).log"; exit 1; }
+
+# $(call handoff_record,LEVEL,RESULTS,SIGNOFF[,ENGINE_VIEWS]): the inputs and their checksums, rewritten
+# only when they change, so that the views are rebuilt only then
+handoff_record = @mkdir -p $(@D); \
+    python3 scripts/handoff_inputs.py $(1) $(2) $(3) $(4) >$@.new || { rm -f $@.new; exit 1; }; \
+    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+HANDOFF_ENGINE_VIEWS = $(addprefix $(HANDOFF_ENGINE_DIR)/eq_engine,.gds .lef .v \
+    $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP_DIR)/leshan_eq,.gds .lef .v \
+    $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_CHECK = $(HANDOFF_TOP_DIR)/liberty_check.txt
+
+.PHONY: handoff
+handoff: $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_CHECK)
+	@cat $(HANDOFF_CHECK)
+	@echo "handoff: views of eq_engine and leshan_eq in $(HANDOFF_OUT)"
+
+# eq_engine
+$(HANDOFF_ENGINE_DIR)/inputs.txt: FORCE
+	$(call handoff_record,eq_engine,$(HANDOFF_ENGINE),$(HANDOFF_ENGINE_SIGNOFF))
+
+$(HANDOFF_ENGINE_DIR)/eq_engine.gds: $(HANDOFF_ENGINE_DIR)/inputs.txt
+	cp $(HANDOFF_ENGINE)/6_final.gds $@
+
+# the abstract and timing views are the flow's own (make engine-abstract), the ones
+# that the top was built and signed off with
+$(HANDOFF_ENGINE_DIR)/eq_engine.lef: $(HANDOFF_TOP_DIR)/inputs.txt
+	cp $(HANDOFF_ENGINE)/eq_engine.lef $@
+
+$(HANDOFF_ENGINE_DIR)/eq_engine_%.lib: $(HANDOFF_TOP_DIR)/inputs.txt
+	cp $(HANDOFF_ENGINE)/eq_engine_$*.lib $@
+
+$(HANDOFF_ENGINE_DIR)/eq_engine_%.spef: $(HANDOFF_ENGINE_DIR)/inputs.txt
+	cp $(HANDOFF_ENGINE_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef $@
+
+$(HANDOFF_ENGINE_DIR)/eq_engine.v: $(HANDOFF_ENGINE_DIR)/inputs.txt scripts/handoff_views.tcl
+	$(call handoff_session,handoff_views.tcl,eq_engine_views,HANDOFF_LEVEL=eq_engine \
+		HANDOFF_DB=$(HANDOFF_ENGINE)/6_final.odb HANDOFF_DIR=$(HANDOFF_ENGINE_DIR))
+
+$(HANDOFF_ENGINE_DIR)/eq_engine_%.sdc: $(HANDOFF_ENGINE_DIR)/inputs.txt constraints/eq_engine.sdc \
+		scripts/handoff_sdc.tcl scripts/handoff_libraries.tcl
+	$(call handoff_session,handoff_sdc.tcl,eq_engine_sdc_$*,HANDOFF_MODE=$* HANDOFF_SDC=constraints/eq_engine.sdc \
+		HANDOFF_DB=$(HANDOFF_ENGINE)/6_final.odb $(foreach corner,$(HANDOFF_CORNERS), \
+		HANDOFF_SPEF_$(corner)=$(HANDOFF_ENGINE_SIGNOFF)/parasitics/$(call handoff_tag,$(corner)).spef) \
+		HANDOFF_OUTPUT=$@)
+
+# leshan_eq
+$(HANDOFF_TOP_DIR)/inputs.txt: FORCE
+	$(call handoff_record,leshan_eq,$(HANDOFF_TOP),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_ENGINE))
+
+$(HANDOFF_TOP_DIR)/leshan_eq.gds: $(HANDOFF_TOP_DIR)/inputs.txt
+	cp $(HANDOFF_TOP)/6_final.gds $@
+
+$(HANDOFF_TOP_DIR)/leshan_eq_%.spef: $(HANDOFF_TOP_DIR)/inputs.txt
+	cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef $@
+
+# the netlist and the abstract, whose supply pins are the M9 straps
+$(HANDOFF_TOP_DIR)/leshan_eq.lef: $(HANDOFF_TOP_DIR)/leshan_eq.v ;
+$(HANDOFF_TOP_DIR)/leshan_eq.v: $(HANDOFF_TOP_DIR)/inputs.txt scripts/handoff_views.tcl
+	$(call handoff_session,handoff_views.tcl,leshan_eq_views,HANDOFF_LEVEL=leshan_eq HANDOFF_ABSTRACT=1 \
+		HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_DIR=$(HANDOFF_TOP_DIR))
+
+HANDOFF_TOP_SESSION = HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SDC=constraints/leshan_eq.sdc \
+    HANDOFF_ENGINE_VIEWS=$(HANDOFF_ENGINE_DIR)
+
+$(HANDOFF_TOP_DIR)/leshan_eq_%.sdc: $(HANDOFF_TOP_DIR)/inputs.txt constraints/leshan_eq.sdc \
+		scripts/handoff_sdc.tcl scripts/handoff_libraries.tcl $(HANDOFF_CORNERS:%=$(HANDOFF_ENGINE_DIR)/eq_engine_%.lib)
+	$(call handoff_session,handoff_sdc.tcl,leshan_eq_sdc_$*,HANDOFF_MODE=$* $(HANDOFF_TOP_SESSION) \
+		$(foreach corner,$(HANDOFF_CORNERS), \
+		HANDOFF_SPEF_$(corner)=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_tag,$(corner)).spef) \
+		HANDOFF_OUTPUT=$@)
+
+# one corner a session
+$(HANDOFF_TOP_DIR)/leshan_eq_%.lib: $(HANDOFF_TOP_DIR)/inputs.txt constraints/leshan_eq.sdc \
+		scripts/handoff_liberty.tcl scripts/handoff_libraries.tcl $(HANDOFF_ENGINE_DIR)/eq_engine_%.lib
+	$(call handoff_session,handoff_liberty.tcl,leshan_eq_lib_$*,HANDOFF_CORNER=$* $(HANDOFF_TOP_SESSION) \
+		HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef HANDOFF_OUTPUT=$@)
+
+# the routed top's own timing at its ports, and the views held against it
+$(HANDOFF_TOP_DIR)/check/ports_%.tsv: $(HANDOFF_TOP_DIR)/inputs.txt constraints/leshan_eq.sdc \
+		scripts/handoff_ports.tcl scripts/handoff_libraries.tcl $(HANDOFF_ENGINE_DIR)/eq_engine_%.lib
+	@mkdir -p $(@D)
+	$(call handoff_session,handoff_ports.tcl,leshan_eq_ports_$*,HANDOFF_CORNER=$* $(HANDOFF_TOP_SESSION) \
+		HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef HANDOFF_OUTPUT=$@)
+
+$(HANDOFF_CHECK): scripts/handoff_compare.py $(HANDOFF_CORNERS:%=$(HANDOFF_TOP_DIR)/leshan_eq_%.lib) \
+		$(HANDOFF_CORNERS:%=$(HANDOFF_TOP_DIR)/check/ports_%.tsv)
+	python3 scripts/handoff_compare.py $@.new 4 $(foreach corner,$(HANDOFF_CORNERS), \
+		$(corner):$(HANDOFF_TOP_DIR)/leshan_eq_$(corner).lib:$(HANDOFF_TOP_DIR)/check/ports_$(corner).tsv) >/dev/null
+	mv $@.new $@
