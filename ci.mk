@@ -1,4 +1,4 @@
-# continuous integration: function at both levels, the engine through placement, early sign-off at both levels
+# continuous integration: function and coverage at both levels, the engine through placement, early sign-off at both levels
 EARLY_VIEWS = $(ENGINE_WORK)/early-views
 CI_SIGNOFF_CORES ?= 3
 
@@ -8,10 +8,10 @@ ci:
 	$(MAKE) --no-print-directory ci-top
 
 ci-function-engine:
-	signoff run signoff/eq_engine.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci.eq_engine
+	signoff run signoff/eq_engine.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out build/signoff/ci.eq_engine
 
 ci-function-top:
-	signoff run signoff/leshan_eq.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff/ci.leshan_eq
+	signoff run signoff/leshan_eq.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out build/signoff/ci.leshan_eq
 
 ci-engine: engine-check
 	signoff run signoff/eq_engine.toml --early $(ENGINE_RESULTS)/3_place.odb -j $(NUM_CORES) \
