@@ -12,13 +12,14 @@ import zlib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-ENGINE = ROOT / "build/eq_engine/results/asap7/eq_engine/base"
-ENGINE_REPORTS = ROOT / "build/eq_engine/reports/asap7/eq_engine/base"
-TOP = ROOT / "build/leshan_eq/results/asap7/leshan_eq/base"
+ENGINE = ROOT / os.environ.get("ENGINE_RESULTS", "build/eq_engine/results/asap7/eq_engine/base")
+ENGINE_REPORTS = ROOT / os.environ.get("ENGINE_REPORTS", "build/eq_engine/reports/asap7/eq_engine/base")
+TOP = ROOT / os.environ.get("TOP_RESULTS", "build/leshan_eq/results/asap7/leshan_eq/base")
 SIGNOFF = {"eq_engine": ROOT / os.environ.get("ENGINE_SIGNOFF", "build/signoff/eq_engine"),
            "leshan_eq": ROOT / os.environ.get("TOP_SIGNOFF", "build/signoff/leshan_eq")}
-POWER = ROOT / "build/checks/power"
-MAPS = ROOT / "build/checks/ir_maps"
+CHECKS = ROOT / os.environ.get("CHECKS_DIR", "build/checks")
+POWER = CHECKS / "power"
+MAPS = CHECKS / "ir_maps"
 ENGINES = 8
 
 results = []
@@ -27,6 +28,10 @@ results = []
 def target(name, figure, limit, ok, note=""):
     results.append(ok)
     print(f"{name:<28} {figure:<22} {limit:<14} {'PASS' if ok else 'FAIL'}{'  ' + note if note else ''}")
+
+
+def shown(path):
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
 
 
 def missing(name, limit, what):
@@ -50,12 +55,12 @@ def utilization():
     odb, stat = ENGINE / "2_floorplan.odb", ENGINE_REPORTS / "synth_stat.txt"
     for path in (odb, stat):
         if not path.is_file():
-            return missing("engine utilization", "54% +-3", path.relative_to(ROOT))
+            return missing("engine utilization", "54% +-3", shown(path))
     text = stat.read_text()
     chip = re.search(r"Chip area for module '\\eq_engine': ([0-9.]+)", text)
     srams = re.search(r"^\s*\d+\s+([0-9.Ee+]+)\s+fakeram7_64x256\s*$", text, re.M)
     if not chip or not srams:
-        return missing("engine utilization", "54% +-3", f"chip or SRAM area in {stat.relative_to(ROOT)}")
+        return missing("engine utilization", "54% +-3", f"chip or SRAM area in {shown(stat)}")
     free = float(openroad(ROOT / "scripts/targets.tcl", TARGET_STEP="floorplan", TARGET_ODB=str(odb))["free_area_um2"])
     share = 100 * (float(chip[1]) - float(srams[1])) / free
     target("engine utilization", f"{share:.1f}%", "54% +-3", abs(share - 54) <= 3)
@@ -101,10 +106,10 @@ def power_ratio():
     for run in ("workload", "virus"):
         figures = POWER / f"{run}.txt"
         if not figures.is_file():
-            return missing("power virus / workload", ">= 1.20", figures.relative_to(ROOT))
+            return missing("power virus / workload", ">= 1.20", shown(figures))
         found = dict(re.findall(r"^FIGURE (\S+) (\S+)$", figures.read_text(), re.M))
         if "standard_cell_w" not in found:
-            return missing("power virus / workload", ">= 1.20", f"standard_cell_w in {figures.relative_to(ROOT)}")
+            return missing("power virus / workload", ">= 1.20", f"standard_cell_w in {shown(figures)}")
         watts[run] = float(found["standard_cell_w"])
     ratio = watts["virus"] / watts["workload"]
     target("power virus / workload", f"{ratio:.2f}", ">= 1.20", ratio >= 1.2,
@@ -117,7 +122,7 @@ def ir_drop():
         found = report(level)
         figure = (found or {}).get("figures", {}).get("ir_drop_pct")
         if figure is None:
-            missing(f"IR drop {level}", f"<= {limit}%", f"ir_drop_pct in {(SIGNOFF[level] / 'report.json').relative_to(ROOT)}")
+            missing(f"IR drop {level}", f"<= {limit}%", f"ir_drop_pct in {shown(SIGNOFF[level] / 'report.json')}")
             continue
         shares[level] = float(figure)
         target(f"IR drop {level}", f"{shares[level]:.2f}%", f"<= {limit}%", shares[level] <= limit)
@@ -150,7 +155,7 @@ def ir_maps():
     for level in SIGNOFF:
         files = sorted((SIGNOFF[level] / "ir").glob("*.voltage.csv"))
         if len(files) < 2:
-            missing(f"IR maps {level}", "one a rail", f"voltage files in {(SIGNOFF[level] / 'ir').relative_to(ROOT)}")
+            missing(f"IR maps {level}", "one a rail", f"voltage files in {shown(SIGNOFF[level] / 'ir')}")
             continue
         worst = []
         for path in files:
@@ -181,7 +186,7 @@ def ir_maps():
             png(MAPS / f"{level}_{rail}.png", pixels, columns * scale, rows * scale)
             worst.append(f"{rail} {1e3 * top:.1f} mV")
         else:
-            target(f"IR maps {level}", f"{len(files)} rails", "one a rail", True, f"{', '.join(worst)} in {MAPS.relative_to(ROOT)}")
+            target(f"IR maps {level}", f"{len(files)} rails", "one a rail", True, f"{', '.join(worst)} in {shown(MAPS)}")
 
 
 def spine():
@@ -190,11 +195,26 @@ def spine():
         return missing("spine wires", "<= capacity", "a placed top")
     run = subprocess.run(["openroad", "-exit", "-no_init", "-threads", "2", str(ROOT / "scripts/check_top_floorplan.tcl")],
                          capture_output=True, text=True, env=os.environ | {"TOP_DB": str(odb)}, timeout=3600)
-    found = re.search(r"worst spine cut at x = (\d+) um: (\d+) of \d+ nets; capacity (\d+) wires", run.stdout)
-    if not found:
-        return missing("spine wires", "<= capacity", "the spine figure in check_top_floorplan's output")
-    wires, capacity = int(found[2]), int(found[3])
-    target("spine wires", f"{wires} at x = {found[1]} um", f"<= {capacity}", wires <= capacity, odb.name)
+    if not re.search(r"^floorplan check: ", run.stdout, re.M):
+        return missing("spine wires", "<= capacity", "the end of check_top_floorplan's output")
+
+    # the final database is judged by its routed wires, a placed one by its nets' pin spans
+    routed = odb.name == "6_final.odb"
+    if routed:
+        pattern = r"^(pass|FAIL): (?:worst routed )?spine cut at x = (\d+) um: (\d+) routed wires of (\d+ nets[^;]*); capacity (\d+) wires"
+    else:
+        pattern = r"^(pass|FAIL): worst spine cut at x = (\d+) um: (\d+) of (\d+ nets by pin span); capacity (\d+) wires"
+    cuts = re.findall(pattern, run.stdout, re.M)
+    if not cuts:
+        return missing("spine wires", "<= capacity", f"a {'routed ' if routed else ''}spine cut in check_top_floorplan's output")
+    inputs = re.findall(r"^FAIL: (no \S+ tracks in the spine|no \S+ for the global router's layer adjustment|"
+                        r"no layer adjustment in .*|routing layers .*|the top sets its own FASTROUTE_TCL.*)$", run.stdout, re.M)
+    for verdict, x, wires, nets, capacity in cuts:
+        ok = verdict == "pass" and int(wires) <= int(capacity) and not inputs
+        target(f"spine wires at x = {x} um", f"{wires} {'wires' if routed else 'nets'}", f"<= {capacity}", ok,
+               "; ".join([f"{odb.name}, {nets}" if routed else odb.name] + inputs))
+        for line in re.findall(rf"^spine (M\d+ at x = {x} um: .*)$", run.stdout, re.M):
+            print(f"    {line}")
 
 
 def main():

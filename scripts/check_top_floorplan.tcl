@@ -1,5 +1,6 @@
 # openroad -exit -no_init scripts/check_top_floorplan.tcl
-# TOP_DB (default: the placed top) and TOP_CONFIG (default: flow/leshan_eq/config.mk) name other inputs
+# TOP_DB (default: the placed top) and TOP_CONFIG (default: flow/leshan_eq/config.mk) name other inputs;
+# TOP_LAYER_ADJUSTMENT replaces the global router's layer adjustment, read from the platform's fastroute.tcl
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set db_file [expr {[info exists ::env(TOP_DB)] ? $::env(TOP_DB) : "$root/build/leshan_eq/results/asap7/leshan_eq/base/3_place.odb"}]
@@ -372,44 +373,217 @@ for {set i 0} {$i < $cut_count} {incr i} {
     }
 }
 
-# capacity: M4 and M6 tracks of the spine less those under M6 straps; the global
-# router's layer adjustment of 0.25 leaves three quarters of them
-set free 0
-foreach layer_name {M4 M6} {
-    set layer [$tech findLayer $layer_name]
-    set tracks [lmap y [[$block findTrackGrid $layer] getGridY] {
-        if {$y > [$die yMin] && $y < $spine_top} { set y } else continue
-    }]
-    set straps {}
-    foreach name {VDD VSS} {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        lassign [supply_shapes $net] layers vias
-        if {[dict exists $layers $layer_name]} {
-            lappend straps {*}[dict get $layers $layer_name]
-        }
+# routing layers and the global router's layer adjustment, as the flow sets them
+set min_layer ""
+foreach file [list [file join [file dirname $config_file] .. common.mk] $config_file] {
+    set channel [open $file]
+    regexp -line {^export MIN_ROUTING_LAYER\s*=\s*(\S+)} [read $channel] -> min_layer
+    close $channel
+}
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set fastroute $flow_home/platforms/asap7/fastroute.tcl
+if {[info exists ::env(TOP_LAYER_ADJUSTMENT)]} {
+    set adjustment $::env(TOP_LAYER_ADJUSTMENT)
+} elseif {[regexp -line {^export FASTROUTE_TCL} $settings]} {
+    fail "the top sets its own FASTROUTE_TCL, whose layer adjustment this check does not read"
+    set adjustment 1.0
+} elseif {[catch {open $fastroute} channel]} {
+    fail "no $fastroute for the global router's layer adjustment"
+    set adjustment 1.0
+} else {
+    if {![regexp -line {^set_global_routing_layer_adjustment\s+\S+\s+([0-9.]+)\s*$} [read $channel] -> adjustment]} {
+        fail "no layer adjustment in $fastroute"
+        set adjustment 1.0
     }
-    set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
-    set blocked 0
-    foreach y $tracks {
-        foreach strap $straps {
-            lassign $strap x1 y1 x2 y2
-            if {$x2 - $x1 > [$die dx] / 2 && $y > $y1 - $reach && $y < $y2 + $reach} {
-                incr blocked
-                break
+    close $channel
+}
+set routing_layers {}
+if {![info exists max_layer]} {
+    set max_layer ""
+}
+if {[$tech findLayer $min_layer] eq "NULL" || [$tech findLayer $max_layer] eq "NULL"} {
+    fail "routing layers '$min_layer' to '$max_layer' are not in the technology"
+} else {
+    for {set level [[$tech findLayer $min_layer] getRoutingLevel]} {$level <= [[$tech findLayer $max_layer] getRoutingLevel]} {incr level} {
+        lappend routing_layers [$tech findRoutingLayer $level]
+    }
+}
+
+# supply shapes by layer, for the tracks that they cover
+set grid_shapes {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    lassign [supply_shapes $net] layers vias
+    dict for {layer_name boxes} $layers {
+        dict lappend grid_shapes $layer_name {*}$boxes
+    }
+}
+
+# Capacity at one cut: the horizontal tracks of every routing layer in the spine,
+# less those that the grid covers there, less the global router's adjustment. A
+# vertical layer gets none, because the global router never routes it across the cut.
+proc cut_capacity {x} {
+    global block die spine_top routing_layers grid_shapes adjustment
+    set capacity {}
+    foreach layer $routing_layers {
+        set name [$layer getName]
+        if {[$layer getDirection] ne "HORIZONTAL"} {
+            dict set capacity $name [list 0 0 0]
+            continue
+        }
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+            dict set capacity $name [list 0 0 0]
+            continue
+        }
+        set tracks [lmap y [$grid getGridY] {
+            if {$y > [$die yMin] && $y < $spine_top} { set y } else continue
+        }]
+        set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+        set covering {}
+        if {[dict exists $grid_shapes $name]} {
+            foreach shape [dict get $grid_shapes $name] {
+                lassign $shape x1 y1 x2 y2
+                if {$x1 <= $x && $x2 >= $x} {
+                    lappend covering [list $y1 $y2]
+                }
             }
         }
+        set blocked 0
+        foreach y $tracks {
+            foreach shape $covering {
+                lassign $shape y1 y2
+                if {$y > $y1 - $reach && $y < $y2 + $reach} {
+                    incr blocked
+                    break
+                }
+            }
+        }
+        set free [expr {[llength $tracks] - $blocked}]
+        dict set capacity $name [list [llength $tracks] $blocked [expr {int((1 - $adjustment) * $free)}]]
     }
-    puts [format "spine %s: %d tracks, %d under straps" $layer_name [llength $tracks] $blocked]
-    incr free [expr {[llength $tracks] - $blocked}]
+    return $capacity
 }
-set capacity [expr {int(0.75 * $free)}]
-set message [format "worst spine cut at x = %d um: %d of %d nets; capacity %d wires (%d free M4 and M6 tracks)" \
-    $worst_x $worst $nets $capacity $free]
-if {$worst > $capacity} {
-    fail $message
-} else {
-    pass $message
+
+# routed wires in the spine: every segment that runs east-west on any layer,
+# wrong-way ones included
+set segments {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia] || [$shape getDX] <= [$shape getDY] || [$shape yMin] >= $spine_top} continue
+            lappend segments [list [$net getName] [[$shape getTechLayer] getName] [$shape xMin] [$shape xMax]]
+        }
+    }
+}
+set routed [expr {[llength $segments] > 0}]
+
+proc cut_wires {x} {
+    global segments
+    set wires {}
+    foreach segment $segments {
+        lassign $segment net layer x1 x2
+        if {$x1 < $x && $x2 > $x} {
+            dict incr wires $layer
+            dict set nets $layer $net 1
+            dict set all $net 1
+        }
+    }
+    set result {}
+    dict for {layer count} $wires {
+        dict set result $layer [list $count [dict size [dict get $nets $layer]]]
+    }
+    return [list $result [expr {[info exists all] ? [dict size $all] : 0}]]
+}
+
+set cuts [list $worst_x]
+if {$routed} {
+    set crossings [lrepeat [expr {$cut_count + 1}] 0]
+    foreach segment $segments {
+        lassign $segment net layer x1 x2
+        set first [expr {$x1 / $step + 1}]
+        set last [expr {($x2 - 1) / $step}]
+        if {$last < $first} continue
+        lset crossings $first [expr {[lindex $crossings $first] + 1}]
+        lset crossings [expr {$last + 1}] [expr {[lindex $crossings [expr {$last + 1}]] - 1}]
+    }
+    set running 0
+    set routed_worst 0
+    set routed_x 0
+    for {set i 0} {$i < $cut_count} {incr i} {
+        incr running [lindex $crossings $i]
+        if {$running > $routed_worst} {
+            set routed_worst $running
+            set routed_x $i
+        }
+    }
+    set cuts [lsort -integer -unique [list $routed_x $worst_x]]
+}
+
+# each cut against its capacity, layer by layer
+foreach cut_x $cuts {
+    set x [expr {$cut_x * $step}]
+    set capacity [cut_capacity $x]
+    lassign [cut_wires $x] wires cut_nets
+    set free 0
+    set total 0
+    set layers_used {}
+    foreach layer_name [lsort -unique [concat [dict keys $capacity] [dict keys $wires]]] {
+        lassign {0 0 0 0 0} tracks blocked layer_capacity count layer_nets
+        if {[dict exists $capacity $layer_name]} {
+            lassign [dict get $capacity $layer_name] tracks blocked layer_capacity
+        }
+        if {[dict exists $wires $layer_name]} {
+            lassign [dict get $wires $layer_name] count layer_nets
+        }
+        if {$tracks} {
+            lappend layers_used $layer_name
+        }
+        incr free [expr {$tracks - $blocked}]
+        incr total $layer_capacity
+        set line [format "spine %s at x = %d um:" $layer_name $cut_x]
+        if {$routed} {
+            append line [format " %d wires of %d nets;" $count $layer_nets]
+        }
+        if {![dict exists $capacity $layer_name]} {
+            append line " outside $min_layer to $max_layer, capacity 0"
+        } elseif {[[$tech findLayer $layer_name] getDirection] ne "HORIZONTAL"} {
+            append line " vertical, capacity 0"
+        } else {
+            append line [format " %d tracks, %d under the grid, capacity %d" $tracks $blocked $layer_capacity]
+        }
+        puts $line
+        if {[dict exists $capacity $layer_name] && [[$tech findLayer $layer_name] getDirection] eq "HORIZONTAL" && !$tracks} {
+            fail "no $layer_name tracks in the spine"
+        }
+    }
+    set basis [format "capacity %d wires (%d free tracks on %s, layer adjustment %s)" $total $free [join $layers_used " "] $adjustment]
+    if {!$routed} {
+        set count $worst
+        set message [format "worst spine cut at x = %d um: %d of %d nets by pin span; %s" $cut_x $worst $nets $basis]
+    } else {
+        set count 0
+        dict for {layer_name figures} $wires {
+            incr count [lindex $figures 0]
+        }
+        set which [expr {$cut_x == $routed_x ? "worst routed spine cut" : "spine cut"}]
+        set span [expr {$cut_x == $worst_x ? [format ", %d by pin span" $worst] : ""}]
+        set message [format "%s at x = %d um: %d routed wires of %d nets%s; %s" $which $cut_x $count $cut_nets $span $basis]
+    }
+    if {$total == 0 || $count > $total} {
+        fail $message
+    } else {
+        pass $message
+    }
 }
 
 if {$failures} {
