@@ -7,6 +7,7 @@ export TOP_FLOW = $(PROJECT_ROOT)/flow/leshan_eq
 include $(TOP_FLOW)/units.mk
 export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(PROJECT_ROOT)/rtl/$(unit).sv)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/leshan_eq.sdc
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_keep.tcl
 
 # engine abstract as its flow writes it, one Liberty view a corner
 ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/eq_engine/results/asap7/eq_engine/base
@@ -34,7 +35,15 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
-export PLACE_DENSITY = 0.45
+# The spine's middle, where the pins draw u_dist, u_coll and the hold buffers,
+# held the worst VDD drop at 0.45 (leshan_eq-signoff-1).
+export PLACE_DENSITY = 0.40
+
+# repairs keep a fifth of the slew and capacitance limits in hand: wires that
+# met them at global route missed the slew limit once extracted (78 pins at SS
+# in leshan_eq-signoff-1)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # Only 7% of the core is standard cells, drawn to the pins at the centre of the
 # south edge. With routability inflation the placer oscillated there with an
 # overflow of 0.12 to 0.19 for thousands of iterations and once diverged

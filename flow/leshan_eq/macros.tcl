@@ -43,3 +43,14 @@ lappend edges [$die xMax]
 foreach {left right} $edges {
     odb::dbBlockage_create $block $left $y $right [$core yMax]
 }
+
+# no bottom row
+# The grid's M5 straps end at the core's edge, too close to the bottom rail for
+# a via, so that rail is fed by none; its row held the worst VSS drop, 3.26% at
+# (251.3, 0.27) um (leshan_eq-signoff-1). The row goes before the taps are
+# placed, and the first rail left lies a row above the straps' ends.
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == [$core yMin]} {
+        odb::dbRow_destroy $row
+    }
+}

@@ -33,12 +33,17 @@ foreach mterm [$engine_master getMTerms] {
 }
 set channel_min [expr {$side_pins / ((1 / 0.036 + 1 / 0.048) * 0.6)}]
 
+# a band along the south edge without rows or grid, where the edge's M5 pins
+# escape; with the grid's M5 straps reaching the pins, 65 routing markers, 2
+# shorts and 30 M5.S.2 markers stayed there (leshan_eq-signoff-1)
+set pin_band 1.08
+
 # seven channels between the engines and one at each end, where the side pins
 # of the outer engines meet the top; a 2:1 die takes the larger of the widths
 # that the channels and the spine need, the spine with 0.32 um for the rounding
 # to rows and M4 tracks below
 set die_width [expr {max($engine_count * $engine_width + ($engine_count + 1) * $channel_min,
-                         2 * ($engine_height + $spine_min + 0.32))}]
+                         2 * ($engine_height + $spine_min + $pin_band + 0.32))}]
 
 # the engine pitch and the end channels stay on the site (0.054) and M5 (0.048)
 # grids, so engine pins stay on track, and channels stay within 12 um
@@ -55,16 +60,15 @@ set die_height [expr {$die_width / 2}]
 set core_top [expr {floor($die_height / 0.27 + 1e-6) * 0.27}]
 set spine_height [expr {floor(($core_top - $engine_height) / 0.048 + 1e-6) * 0.048}]
 
-if {$spine_height < $spine_min} {
-    utl::error FLW 953 [format "spine of %.2f um is below the %.2f um that its wires need" $spine_height $spine_min]
+if {$spine_height - $pin_band < $spine_min} {
+    utl::error FLW 953 [format "spine of %.2f um above the pin band is below the %.2f um that its wires need" \
+        [expr {$spine_height - $pin_band}] $spine_min]
 }
 if {$end_channel < $channel_min || $channel > 12.0} {
     utl::error FLW 951 [format "channels of %.2f and %.2f um are outside %.2f to 12 um" $end_channel $channel $channel_min]
 }
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-# rows start one row up: on the die's edge the bottom VSS rail loses all its
-# vias (PDN-0195) and the first row's cells float
-set ::env(CORE_AREA) [format "0 0.27 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "0 %.3f %.3f %.3f" $pin_band $die_width $die_height]
 utl::info FLW 952 [format "engine %.2f x %.2f um, %d side pins, spine %.2f um, channels %.2f um (%.2f at the ends), die %.2f x %.2f um" \
     $engine_width $engine_height $side_pins $spine_height $channel $end_channel $die_width $die_height]

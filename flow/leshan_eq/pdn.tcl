@@ -22,7 +22,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # spine straps; M6 is sparse because the spine's long wires run on M4 and M6
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -snap_to_grid
+# M5 at half the engines' strap pitch: at 5.4 um the rails between straps set
+# most of the drop under the spine's dense middle (VDD 1.92%, leshan_eq-signoff-1)
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -snap_to_grid
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.504 -snap_to_grid
 
 # M7 over spine and engines, M8 and M9 for the bumps alone

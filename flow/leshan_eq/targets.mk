@@ -5,7 +5,7 @@ include flow/leshan_eq/units.mk
 TOP_RTL = $(TOP_UNITS:%=rtl/%.sv)
 ENGINE_VIEWS ?= $(ENGINE_RESULTS)
 TOP_ENGINE_VIEWS = $(addprefix $(ENGINE_VIEWS)/,eq_engine.lef eq_engine_slow.lib eq_engine_fast.lib)
-TOP_SETTINGS = flow/common.mk $(TOP_CONFIG) flow/leshan_eq/units.mk constraints/leshan_eq.sdc
+TOP_SETTINGS = flow/common.mk $(TOP_CONFIG) flow/leshan_eq/units.mk flow/leshan_eq/synth_keep.tcl constraints/leshan_eq.sdc
 TOP_FLOORPLAN = $(addprefix flow/leshan_eq/,outline.tcl pin_order.tcl pins.tcl macros.tcl bump_plan.tcl pdn.tcl)
 TOP_STAMPS = $(TOP_WORK)/stamps
 
