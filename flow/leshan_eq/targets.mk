@@ -44,17 +44,12 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-cts)
 
-# Detailed routing stops after iteration 5. In leshan_eq-route-2 the markers fell
-# from 9,056 to 65 in five iterations and to 26 in the next twelve, all at the
-# ADC and FEC pins beside the VSS straps at the south edge, while each iteration
-# took 2.5 minutes.
-TOP_ROUTE_ITERATIONS = 5
 $(TOP_STAMPS)/route: FORCE
-	$(call stamp,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl,$(TOP_ROUTE_ITERATIONS))
+	$(call stamp,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
 
 # routing, then the timing ECO on the routed database (flow/scripts/eco.tcl)
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
-	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-route DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS))
+	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-route)
 	$(call ECO,$(TOP_CONFIG),$(TOP_WORK))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish
