@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
     }
 }
 set core_um2 [expr {[um [$core dx]] * [um [$core dy]]}]
-set stack_height [expr {[llength $srams] * $sram_height + $halo_south}]
+set stack_height [expr {[llength $srams] * $sram_height + ([llength $srams] - 1) * $sram_gap + $halo_south}]
 set keepout_um2 [expr {($sram_width + $halo_west) * $stack_height}]
 set measured [expr {$netlist_area / ($core_um2 - $keepout_um2)}]
 set line [format "utilization %.1f%% (%.0f um2 over %.0f um2), target %.0f%%" \
@@ -66,7 +66,8 @@ if {abs($measured - $utilization) > 0.03} {
 }
 puts [format "     the outline was sized for %.0f um2" $std_cell_area]
 
-# SRAMs: two, R0, stacked against the east edge with the top one at the north edge
+# SRAMs: two, R0, stacked against the east edge with the top one at the north edge,
+# sram_gap apart to within an M4 track
 if {[llength $srams] != $sram_count} {
     fail "[llength $srams] fakeram7_64x256 instances, expected $sram_count"
 }
@@ -92,7 +93,7 @@ foreach inst $srams {
     if {![string match FIRM [$inst getPlacementStatus]] && ![string match LOCKED [$inst getPlacementStatus]]} {
         fail "$name is [$inst getPlacementStatus], not fixed"
     }
-    set expected_top [$box yMin]
+    set expected_top [expr {[$box yMin] - round($sram_gap * $dbu)}]
     if {$failures > $before} {
         continue
     }

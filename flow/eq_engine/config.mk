@@ -25,6 +25,12 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# The repairs keep a fifth of the slew and capacitance limits in hand: a select
+# net of 87 loads met the slew limit at global route and read 334 ps against
+# 320 ps once extracted (eq_engine-signoff-3).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
