@@ -60,3 +60,6 @@ check-flat-1,2026-12-20,16f9cf3,leshan_eq,flat,-0.008,,-0.014,,,,,flat sta of bo
 eq_engine-signoff-2,2026-12-20,6cd3f81,eq_engine,signoff,0.000709,0,0.000273,,1,5142,36408,whole signoff run with --record after the assertion fix: SIGNOFF OPEN (routing pending); same figures
 check-targets-1,2026-12-20,6cd3f81,leshan_eq,targets,,,,,,,,utilization 53.5% channels 9.94 um SLVT 0.6% 9.7% 1.1% pass; virus 1.19 IR top 3.26% levels 3.55% spine 1635 of 1533 fail
 ci-rehearsal-4,2026-12-20,6892f83,leshan_eq,3_place,,,,,,,,make ci from a clean clone with an empty HOME passed in 24 minutes (exit 0)
+eq_engine-route-4,2026-12-20,d56943a,eq_engine,6_final,0.0153,0,0.0018,0,0,5094,35897,SRAM gap 0.96 um and root buffer at clk; setup margins 30/15 ps; DRT 0 markers after 6 iterations (51 min); extracted -12.6 ps then +15.3 ps after 9 swaps
+eq_engine-signoff-3,2026-12-20,d56943a,eq_engine,signoff,0.01526,0,0.001785,,0,5094,35897,whole signoff --record: FAIL on electrical (23 slew pins on an 87-load net at 334 ps) and faults (floorplan check expected flush SRAMs) and an empty pending row; slack drc lvs ir gatesim pass; IR 0.31%; 21.1 mW
+leshan_eq-trial-3,2026-12-20,41d2a54,leshan_eq,5_1_grt,,,,0,,,,top closure set on the eq_engine-route-3 views through global route: no overflow; 2251 hold buffers at CTS; engines -25 to +7 ps against the top's registers at SS
