@@ -422,3 +422,52 @@ The limit is 3% of the supply on each rail at 1.25 times the power-virus load. S
 the drop at the virus load itself must stay within 3% / 1.25 = 2.4%. The drops of the two levels add along the path
 from a bump to a cell, so the 2.4% is shared as 0.6% inside the engine (its M1 to M6 grid, fed at its M6 pins) and
 1.8% at the top (M7 to M9 from the bumps to the engines' pins and the spine's rails). Each SRAM counts at 3 mW.
+
+Power virus
+~~~~~~~~~~~
+
+The power virus is the testbench run ``+test=virus``. It must draw at least 1.2 times the standard-cell power of
+the sustained workload (``+test=workload``), both for the whole block and for one engine, and it sets the load for
+the IR-drop limit above. Every unit works in it:
+
+================================  ====================================================================================
+stimulus                          purpose
+================================  ====================================================================================
+a beat in every cycle             The broadcast, the input buffers and the distributor run at their highest rate.
+                                  About one block in four is dropped, so every engine starts a block on the cycle
+                                  after it finishes one.
+full-scale samples                Every sample is +31 or -32, in groups of eight of one sign, and every beat is the
+                                  complement of the one before, so the bus bits and the FFE operands of consecutive
+                                  windows toggle.
+taps 0xD5, 0x55, 0xAA, 0x2A       Coefficients ``c[0]`` to ``c[3]`` of alternating bit patterns, with ``h1`` = 0x55,
+                                  ``L`` = 170 and ``Tee`` = 255. Decisions alternate mostly between the inner
+                                  levels, and an error event is corrected in almost every window, so the DFE, the
+                                  post-processor and the gradient weights stay busy.
+adaptation on, ``EPOCH`` = 9      Each epoch of 512 blocks (1,024 cycles) ends with a readout of the accumulators
+                                  (576 cycles) and a tap update written to every engine.
+a tag of six samples              The first new beat of block k inverts six samples for the bits of k mod 64. Bits 0
+                                  to 3 give each block decisions of its own among any 16 in a row, which the testbench
+                                  needs to tell which blocks were dropped. Bits 4 and 5 change the gradients of an
+                                  accumulator word between its visits.
+register reads on the ring        Back-to-back reads of every readable core register run through the bridge for the
+                                  whole stream.
+================================  ====================================================================================
+
+The written taps reach the engines only with epoch 2 (epochs 0 and 1 use the reset set), so power is measured over
+the 2,048 cycles of epochs 2 and 3. The testbench checks the decisions, the drop count, a corrected event in at
+least three quarters of the gradient windows from epoch 2 on, and the sums and taps of the last update.
+
+Power is measured by ``make power-activity`` on both routed netlists with extracted parasitics, at TT. Run
+power-virus-2 (databases of eq_engine-route-3 and leshan_eq-route-2) gives:
+
+===========================  ============  ===========  =====
+scope                        workload mW   virus mW     ratio
+===========================  ============  ===========  =====
+whole block                  137.9         178.6        1.295
+one engine (``u_engine0``)   14.71         17.91        1.217
+top's own cells              20.06         34.46        1.718
+===========================  ============  ===========  =====
+
+The eight engines lie between 1.206 and 1.251. The post-processor, the accumulators and the readout still draw
+less than in the workload, since the virus's windows and gradients repeat from block to block while the workload's
+random data vary them and keep the accumulator fields near zero. The clock tree draws the same in both runs.

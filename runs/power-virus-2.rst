@@ -13,6 +13,13 @@ the same database, apart from its date line. The top's sign-off folder held no S
    annotated pins: top 58734 of 58734 (100.0%), 2048 ns window
    annotated pins: u_engine0 131608 of 131608 (100.0%), 2048 ns window
 
+The figures below come from one whole run of the check, which exited 0 after 31 minutes (most of it the
+Verilator build of both netlists)::
+
+   POWER_ENGINE_ODB=.../eq_engine-route-3/6_final.odb POWER_TOP_ODB=.../leshan_eq-route-2/6_final.odb \
+   POWER_ENGINE_SPEF=.../eq_engine-route-3/6_final.spef POWER_TOP_SPEF=.../leshan_eq-route-2/6_final.spef \
+   make power-activity NUM_CORES=2 POWER_WORK=...
+
 The whole block is the top's own cells plus the eight engines, each engine read from its own SAIF. A table by unit
 comes from the power of every cell. A cell whose name carries its unit (``u_acc.``) keeps it, and the clock tree
 (``clkbuf``, ``clkload``) is one group. Every other cell, such as a gate that synthesis left unnamed or a buffer that
@@ -76,7 +83,7 @@ Standard-cell power in mW, per unit of the top and of u_engine0 (the SRAMs are l
    engines, lowest and highest       1.180, 1.205  1.206, 1.251
    top's own cells                   1.783        1.718
 
-The script's verdict on the two stimuli::
+The check's verdict on the committed virus (its activity read by the same steps) and on the new one::
 
    virus block: 176.523 mW against 137.887 mW, ratio 1.280 PASS (at least 1.2)
    virus engine: 17.545 mW against 14.713 mW, ratio 1.193 FAIL (at least 1.2)

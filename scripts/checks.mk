@@ -19,14 +19,18 @@ check-scan:
 check-targets:
 	ENGINE_SIGNOFF=$(SIGNOFF_ENGINE) TOP_SIGNOFF=$(SIGNOFF_TOP) python3 scripts/check_targets.py
 
-# engine power under the workload and the virus, from its netlist simulated in the top bench
+# power of the whole block under the workload and the virus, from both routed netlists simulated in the top bench
+POWER_WORK ?= build/checks/power
 power-activity:
-	POWER_THREADS=$(NUM_CORES) python3 scripts/power_activity.py
+	POWER_WORK=$(POWER_WORK) POWER_THREADS=$(NUM_CORES) python3 scripts/power_activity.py
 	@for run in workload virus; do \
-	    POWER_RUN=$$run POWER_SIGNOFF=$(SIGNOFF_ENGINE) openroad -exit -no_init -threads $(NUM_CORES) scripts/power_report.tcl \
-	        >build/checks/power/$$run.report.log 2>&1 || { tail -1 build/checks/power/$$run.report.log; exit 1; }; \
-	    cat build/checks/power/$$run.txt; \
+	    for level in top engine; do \
+	        POWER_WORK=$(POWER_WORK) POWER_RUN=$$run POWER_LEVEL=$$level POWER_SIGNOFF=$(SIGNOFF_ENGINE) \
+	            POWER_TOP_SIGNOFF=$(SIGNOFF_TOP) openroad -exit -no_init -threads $(NUM_CORES) scripts/power_report.tcl \
+	            >$(POWER_WORK)/$$run.$$level.log 2>&1 || { tail -1 $(POWER_WORK)/$$run.$$level.log; exit 1; }; \
+	    done; \
 	done
+	POWER_WORK=$(POWER_WORK) python3 scripts/power_activity.py --ratio
 
 # final netlists and parasitics of both levels, as signoff extracts them
 check-flat-parasitics:
