@@ -398,15 +398,22 @@ Sizes
 ``FFE_TAPS`` is 4, the accepted value that brings the engine nearest its planned 25,000 cells: the flow's
 synthesis gives 32,406 cells at 4 taps and 38,105 at 5. The engine's outline is derived from the synthesized
 standard-cell area at 54% utilization of the core less the SRAMs and their halos (``flow/eq_engine/outline.tcl``),
-and its width is chosen so that the top stays 2:1. For the area of 4,381 um2 this gives an engine of 56.16 x 211.41
+and its width is chosen so that the top stays 2:1. For the area of 4,381 um2 this gives an engine of 56.16 x 211.95
 um. The two SRAMs stand stacked at the north end against the east edge, pins facing west into the accumulator
-logic, and the datapath lies in the south part next to the broadcast and result pins.
+logic, with 0.96 um (20 M4 tracks) between them, since the upper SRAM's ``rd_out[0]`` pin lies 48 nm above its
+bottom edge and can't be reached cleanly beside the lower SRAM's obstruction. The datapath lies in the south part
+next to the broadcast and result pins.
 
 The eight engines stand in one row on the north side of the top, with channels of about 10 um between them and at
 both ends, which hold no standard cells. The spine along the south edge is sized from the wires that cross it. Each
 trunk carries the 384 data bits and their strobes, and within a pair's span the near stage's wires to both engines
-overlap the trunk to the far stage, so the worst cut of the placed top carries about 1,470 wires. Its height is set
-so that this count fits the free tracks of M4 and M6 (58 um for the first placements).
+overlap the trunk to the far stage, so the worst cut of the placed top carries about 1,470 wires. A wire can cross
+a cut on each horizontal layer that signal routing uses (M2, M4 and M6), and the global router keeps three quarters
+of each layer's tracks, about 43 wires per micron of spine height once the M2 rails and M6 straps are taken out.
+The spine's height is set so that the count fits M4 and M6 alone (58 um), which leaves M2, about a third of the
+capacity, as the margin. The routed top of leshan_eq-route-2 crossed its worst cut with 1,732 wires against a
+capacity of 2,501 (run spine-count-1). A band of 1.08 um along the south edge holds no rows and no grid, so
+that the edge's M5 pins escape clear of the straps.
 
 Buffers
 ~~~~~~~
