@@ -72,7 +72,7 @@ the freeze, an assertion in eq_acc that now waits for a first reset, came from t
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants` at both
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels, takes the engine through global placement with its floorplan and scan check, and runs `signoff run --early`
 on the placed engine and on the top placed against views of the placed engine.
 
