@@ -123,4 +123,8 @@ and M6, and the die stays 2:1 because the engines grew with the design (552 x 27
 map of the top has not been made yet. On the routed top (run leshan_eq-route-2) global routing had no
 overflow (M4 at 22.8% and M6 at 22.0% of their resources over the die), but the worst cut is crossed by 1,635
 nets once the tree's and the repairs' buffers split them, against a capacity of 1,533 wires; the spine's routing
-markers all lie at the south edge's pins, not at the cut.
+markers all lie at the south edge's pins, not at the cut. That capacity left out M2, which is horizontal and which
+the global router uses across the spine. Counted over M2, M4 and M6 (run spine-count-1), route-2's worst cut holds
+1,732 routed wires against 2,501. The netlist had also merged the two halves' trunk stages, so each merged stage
+served two engine pairs; with the stages kept apart in synthesis, the routed top of leshan_eq-route-3 crosses its
+worst cut with 1,415 wires against 2,563. The spine fits, though the count stays twice the 700 of the fix.

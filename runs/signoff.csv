@@ -1,17 +1,17 @@
 name,figure,value
 eq_engine,bench_symbols_per_cycle,53.125
-eq_engine,cell_area_um2,5094.49
+eq_engine,cell_area_um2,5093.51
 eq_engine,core_area_um2,11614.7
 eq_engine,die_area_um2,11903.1
 eq_engine,excepted_endpoints,0
 eq_engine,exceptions,3
-eq_engine,hold_slack_ns,0.001785
+eq_engine,hold_slack_ns,0.000524
 eq_engine,period_ns,1
-eq_engine,power_mw,21.0529
-eq_engine,setup_slack_ns,0.01526
+eq_engine,power_mw,21.0728
+eq_engine,setup_slack_ns,0.015703
 eq_engine,synth_cells,32404
 eq_engine,timed_endpoints,32115
-eq_engine,wire_length_um,243194
+eq_engine,wire_length_um,243285
 leshan_eq,bench_symbols_per_cycle,53.125
 leshan_eq,cell_area_um2,2505.78
 leshan_eq,core_area_um2,144868

@@ -63,3 +63,11 @@ ci-rehearsal-4,2026-12-20,6892f83,leshan_eq,3_place,,,,,,,,make ci from a clean 
 eq_engine-route-4,2026-12-20,d56943a,eq_engine,6_final,0.0153,0,0.0018,0,0,5094,35897,SRAM gap 0.96 um and root buffer at clk; setup margins 30/15 ps; DRT 0 markers after 6 iterations (51 min); extracted -12.6 ps then +15.3 ps after 9 swaps
 eq_engine-signoff-3,2026-12-20,d56943a,eq_engine,signoff,0.01526,0,0.001785,,0,5094,35897,whole signoff --record: FAIL on electrical (23 slew pins on an 87-load net at 334 ps) and faults (floorplan check expected flush SRAMs) and an empty pending row; slack drc lvs ir gatesim pass; IR 0.31%; 21.1 mW
 leshan_eq-trial-3,2026-12-20,41d2a54,leshan_eq,5_1_grt,,,,0,,,,top closure set on the eq_engine-route-3 views through global route: no overflow; 2251 hold buffers at CTS; engines -25 to +7 ps against the top's registers at SS
+eq_engine-route-5,2026-12-20,6864dbe,eq_engine,6_final,0.0157,0,0.0005,0,0,5094,35897,20% slew and capacitance margins in the repairs; DRT 0 markers after 8 iterations; ECO 24 swaps; 1 pin 0.36 ps over the slew limit
+eq_engine-signoff-4,2026-12-20,6864dbe,eq_engine,signoff,0.015703,0,0.000524,,0,5094,35897,whole signoff --record: FAIL on electrical only (1 pin at 320.4 ps); 28 groups pass; IR 0.27% VDD 0.26% VSS; 21.1 mW
+leshan_eq-route-3,2026-12-20,85d13ac,leshan_eq,6_final,0.0899,0,0.0002,0,0,,,closure set: trunk stages kept apart; pin band; no bottom row; M5 straps 2.7 um; engine pin clock buffers; DRT 0 markers after 18 iterations (50 min); hold buffers 2288 (2754 in route-2); ECO 58 swaps; 2 slew pins
+leshan_eq-eco-2,2026-12-20,85d13ac,leshan_eq,5_route,0.0856,0,0.0002,,,,,the ECO again on leshan_eq-route-3's routed database with eq_engine-route-5's views: 62 swaps; hold +0.2 ps; 2 slew pins in the flow's analysis; not finished or signed off
+check-flat-2,2026-12-20,6864dbe,leshan_eq,flat,-0.034,,-0.009,,,,,flat sta on eq_engine-signoff-4 and leshan_eq-signoff-3: func SS setup -34 ps hold -2 ps; func FF hold -9 ps; shift SS hold -2 ps; shift FF hold -9 ps
+ci-rehearsal-5,2026-12-20,a340a00,leshan_eq,3_place,,,,,,,,make ci with coverage from a clean clone: exit 0 in 53 minutes on an oversubscribed machine
+spine-count-1,2026-12-20,c2de2ee,leshan_eq,spine,,,,,,,,the spine's capacity over M2 M4 M6: leshan_eq-route-2's worst cut 1732 routed wires against 2501 (fits)
+power-virus-2,2026-12-20,e1e1841,leshan_eq,power,,,,,,,,virus with adaptation ring reads and block tags: whole block 1.295 and one engine 1.217 against the workload on the route-2 and route-3 databases

@@ -1,306 +1,306 @@
 # written by flow/leshan_eq/bumps.tcl
 [power]
 sources.VDD = [
-    ["M9", 46.852, 28.676],
-    ["M9", 46.852, 34.676],
-    ["M9", 46.852, 40.676],
-    ["M9", 36.852, 28.676],
-    ["M9", 36.852, 34.676],
-    ["M9", 36.852, 40.676],
-    ["M9", 46.852, 128.676],
-    ["M9", 46.852, 134.676],
-    ["M9", 46.852, 140.676],
-    ["M9", 36.852, 128.676],
-    ["M9", 36.852, 134.676],
-    ["M9", 36.852, 140.676],
-    ["M9", 46.852, 228.676],
-    ["M9", 46.852, 234.676],
-    ["M9", 46.852, 240.676],
-    ["M9", 36.852, 228.676],
-    ["M9", 36.852, 234.676],
-    ["M9", 36.852, 240.676],
-    ["M9", 96.852, 78.676],
-    ["M9", 96.852, 84.676],
-    ["M9", 96.852, 90.676],
-    ["M9", 86.852, 78.676],
-    ["M9", 86.852, 84.676],
-    ["M9", 86.852, 90.676],
-    ["M9", 96.852, 178.676],
-    ["M9", 96.852, 184.676],
-    ["M9", 96.852, 190.676],
-    ["M9", 86.852, 178.676],
-    ["M9", 86.852, 184.676],
-    ["M9", 86.852, 190.676],
-    ["M9", 146.852, 28.676],
-    ["M9", 146.852, 34.676],
-    ["M9", 146.852, 40.676],
-    ["M9", 136.852, 28.676],
-    ["M9", 136.852, 34.676],
-    ["M9", 136.852, 40.676],
-    ["M9", 146.852, 128.676],
-    ["M9", 146.852, 134.676],
-    ["M9", 146.852, 140.676],
-    ["M9", 136.852, 128.676],
-    ["M9", 136.852, 134.676],
-    ["M9", 136.852, 140.676],
-    ["M9", 146.852, 228.676],
-    ["M9", 146.852, 234.676],
-    ["M9", 146.852, 240.676],
-    ["M9", 136.852, 228.676],
-    ["M9", 136.852, 234.676],
-    ["M9", 136.852, 240.676],
-    ["M9", 196.852, 78.676],
-    ["M9", 196.852, 84.676],
-    ["M9", 196.852, 90.676],
-    ["M9", 186.852, 78.676],
-    ["M9", 186.852, 84.676],
-    ["M9", 186.852, 90.676],
-    ["M9", 196.852, 178.676],
-    ["M9", 196.852, 184.676],
-    ["M9", 196.852, 190.676],
-    ["M9", 186.852, 178.676],
-    ["M9", 186.852, 184.676],
-    ["M9", 186.852, 190.676],
-    ["M9", 246.852, 28.676],
-    ["M9", 246.852, 34.676],
-    ["M9", 246.852, 40.676],
-    ["M9", 236.852, 28.676],
-    ["M9", 236.852, 34.676],
-    ["M9", 236.852, 40.676],
-    ["M9", 246.852, 128.676],
-    ["M9", 246.852, 134.676],
-    ["M9", 246.852, 140.676],
-    ["M9", 236.852, 128.676],
-    ["M9", 236.852, 134.676],
-    ["M9", 236.852, 140.676],
-    ["M9", 246.852, 228.676],
-    ["M9", 246.852, 234.676],
-    ["M9", 246.852, 240.676],
-    ["M9", 236.852, 228.676],
-    ["M9", 236.852, 234.676],
-    ["M9", 236.852, 240.676],
-    ["M9", 296.852, 78.676],
-    ["M9", 296.852, 84.676],
-    ["M9", 296.852, 90.676],
-    ["M9", 286.852, 78.676],
-    ["M9", 286.852, 84.676],
-    ["M9", 286.852, 90.676],
-    ["M9", 296.852, 178.676],
-    ["M9", 296.852, 184.676],
-    ["M9", 296.852, 190.676],
-    ["M9", 286.852, 178.676],
-    ["M9", 286.852, 184.676],
-    ["M9", 286.852, 190.676],
-    ["M9", 346.852, 28.676],
-    ["M9", 346.852, 34.676],
-    ["M9", 346.852, 40.676],
-    ["M9", 336.852, 28.676],
-    ["M9", 336.852, 34.676],
-    ["M9", 336.852, 40.676],
-    ["M9", 346.852, 128.676],
-    ["M9", 346.852, 134.676],
-    ["M9", 346.852, 140.676],
-    ["M9", 336.852, 128.676],
-    ["M9", 336.852, 134.676],
-    ["M9", 336.852, 140.676],
-    ["M9", 346.852, 228.676],
-    ["M9", 346.852, 234.676],
-    ["M9", 346.852, 240.676],
-    ["M9", 336.852, 228.676],
-    ["M9", 336.852, 234.676],
-    ["M9", 336.852, 240.676],
-    ["M9", 396.852, 78.676],
-    ["M9", 396.852, 84.676],
-    ["M9", 396.852, 90.676],
-    ["M9", 386.852, 78.676],
-    ["M9", 386.852, 84.676],
-    ["M9", 386.852, 90.676],
-    ["M9", 396.852, 178.676],
-    ["M9", 396.852, 184.676],
-    ["M9", 396.852, 190.676],
-    ["M9", 386.852, 178.676],
-    ["M9", 386.852, 184.676],
-    ["M9", 386.852, 190.676],
-    ["M9", 446.852, 28.676],
-    ["M9", 446.852, 34.676],
-    ["M9", 446.852, 40.676],
-    ["M9", 436.852, 28.676],
-    ["M9", 436.852, 34.676],
-    ["M9", 436.852, 40.676],
-    ["M9", 446.852, 128.676],
-    ["M9", 446.852, 134.676],
-    ["M9", 446.852, 140.676],
-    ["M9", 436.852, 128.676],
-    ["M9", 436.852, 134.676],
-    ["M9", 436.852, 140.676],
-    ["M9", 446.852, 228.676],
-    ["M9", 446.852, 234.676],
-    ["M9", 446.852, 240.676],
-    ["M9", 436.852, 228.676],
-    ["M9", 436.852, 234.676],
-    ["M9", 436.852, 240.676],
-    ["M9", 496.852, 78.676],
-    ["M9", 496.852, 84.676],
-    ["M9", 496.852, 90.676],
-    ["M9", 486.852, 78.676],
-    ["M9", 486.852, 84.676],
-    ["M9", 486.852, 90.676],
-    ["M9", 496.852, 178.676],
-    ["M9", 496.852, 184.676],
-    ["M9", 496.852, 190.676],
-    ["M9", 486.852, 178.676],
-    ["M9", 486.852, 184.676],
-    ["M9", 486.852, 190.676]
+    ["M9", 48.796, 29.648],
+    ["M9", 48.796, 35.648],
+    ["M9", 48.796, 41.648],
+    ["M9", 38.796, 29.648],
+    ["M9", 38.796, 35.648],
+    ["M9", 38.796, 41.648],
+    ["M9", 48.796, 129.648],
+    ["M9", 48.796, 135.648],
+    ["M9", 48.796, 141.648],
+    ["M9", 38.796, 129.648],
+    ["M9", 38.796, 135.648],
+    ["M9", 38.796, 141.648],
+    ["M9", 48.796, 229.648],
+    ["M9", 48.796, 235.648],
+    ["M9", 48.796, 241.648],
+    ["M9", 38.796, 229.648],
+    ["M9", 38.796, 235.648],
+    ["M9", 38.796, 241.648],
+    ["M9", 98.796, 79.648],
+    ["M9", 98.796, 85.648],
+    ["M9", 98.796, 91.648],
+    ["M9", 88.796, 79.648],
+    ["M9", 88.796, 85.648],
+    ["M9", 88.796, 91.648],
+    ["M9", 98.796, 179.648],
+    ["M9", 98.796, 185.648],
+    ["M9", 98.796, 191.648],
+    ["M9", 88.796, 179.648],
+    ["M9", 88.796, 185.648],
+    ["M9", 88.796, 191.648],
+    ["M9", 148.796, 29.648],
+    ["M9", 148.796, 35.648],
+    ["M9", 148.796, 41.648],
+    ["M9", 138.796, 29.648],
+    ["M9", 138.796, 35.648],
+    ["M9", 138.796, 41.648],
+    ["M9", 148.796, 129.648],
+    ["M9", 148.796, 135.648],
+    ["M9", 148.796, 141.648],
+    ["M9", 138.796, 129.648],
+    ["M9", 138.796, 135.648],
+    ["M9", 138.796, 141.648],
+    ["M9", 148.796, 229.648],
+    ["M9", 148.796, 235.648],
+    ["M9", 148.796, 241.648],
+    ["M9", 138.796, 229.648],
+    ["M9", 138.796, 235.648],
+    ["M9", 138.796, 241.648],
+    ["M9", 198.796, 79.648],
+    ["M9", 198.796, 85.648],
+    ["M9", 198.796, 91.648],
+    ["M9", 188.796, 79.648],
+    ["M9", 188.796, 85.648],
+    ["M9", 188.796, 91.648],
+    ["M9", 198.796, 179.648],
+    ["M9", 198.796, 185.648],
+    ["M9", 198.796, 191.648],
+    ["M9", 188.796, 179.648],
+    ["M9", 188.796, 185.648],
+    ["M9", 188.796, 191.648],
+    ["M9", 248.796, 29.648],
+    ["M9", 248.796, 35.648],
+    ["M9", 248.796, 41.648],
+    ["M9", 238.796, 29.648],
+    ["M9", 238.796, 35.648],
+    ["M9", 238.796, 41.648],
+    ["M9", 248.796, 129.648],
+    ["M9", 248.796, 135.648],
+    ["M9", 248.796, 141.648],
+    ["M9", 238.796, 129.648],
+    ["M9", 238.796, 135.648],
+    ["M9", 238.796, 141.648],
+    ["M9", 248.796, 229.648],
+    ["M9", 248.796, 235.648],
+    ["M9", 248.796, 241.648],
+    ["M9", 238.796, 229.648],
+    ["M9", 238.796, 235.648],
+    ["M9", 238.796, 241.648],
+    ["M9", 298.796, 79.648],
+    ["M9", 298.796, 85.648],
+    ["M9", 298.796, 91.648],
+    ["M9", 288.796, 79.648],
+    ["M9", 288.796, 85.648],
+    ["M9", 288.796, 91.648],
+    ["M9", 298.796, 179.648],
+    ["M9", 298.796, 185.648],
+    ["M9", 298.796, 191.648],
+    ["M9", 288.796, 179.648],
+    ["M9", 288.796, 185.648],
+    ["M9", 288.796, 191.648],
+    ["M9", 348.796, 29.648],
+    ["M9", 348.796, 35.648],
+    ["M9", 348.796, 41.648],
+    ["M9", 338.796, 29.648],
+    ["M9", 338.796, 35.648],
+    ["M9", 338.796, 41.648],
+    ["M9", 348.796, 129.648],
+    ["M9", 348.796, 135.648],
+    ["M9", 348.796, 141.648],
+    ["M9", 338.796, 129.648],
+    ["M9", 338.796, 135.648],
+    ["M9", 338.796, 141.648],
+    ["M9", 348.796, 229.648],
+    ["M9", 348.796, 235.648],
+    ["M9", 348.796, 241.648],
+    ["M9", 338.796, 229.648],
+    ["M9", 338.796, 235.648],
+    ["M9", 338.796, 241.648],
+    ["M9", 398.796, 79.648],
+    ["M9", 398.796, 85.648],
+    ["M9", 398.796, 91.648],
+    ["M9", 388.796, 79.648],
+    ["M9", 388.796, 85.648],
+    ["M9", 388.796, 91.648],
+    ["M9", 398.796, 179.648],
+    ["M9", 398.796, 185.648],
+    ["M9", 398.796, 191.648],
+    ["M9", 388.796, 179.648],
+    ["M9", 388.796, 185.648],
+    ["M9", 388.796, 191.648],
+    ["M9", 448.796, 29.648],
+    ["M9", 448.796, 35.648],
+    ["M9", 448.796, 41.648],
+    ["M9", 438.796, 29.648],
+    ["M9", 438.796, 35.648],
+    ["M9", 438.796, 41.648],
+    ["M9", 448.796, 129.648],
+    ["M9", 448.796, 135.648],
+    ["M9", 448.796, 141.648],
+    ["M9", 438.796, 129.648],
+    ["M9", 438.796, 135.648],
+    ["M9", 438.796, 141.648],
+    ["M9", 448.796, 229.648],
+    ["M9", 448.796, 235.648],
+    ["M9", 448.796, 241.648],
+    ["M9", 438.796, 229.648],
+    ["M9", 438.796, 235.648],
+    ["M9", 438.796, 241.648],
+    ["M9", 498.796, 79.648],
+    ["M9", 498.796, 85.648],
+    ["M9", 498.796, 91.648],
+    ["M9", 488.796, 79.648],
+    ["M9", 488.796, 85.648],
+    ["M9", 488.796, 91.648],
+    ["M9", 498.796, 179.648],
+    ["M9", 498.796, 185.648],
+    ["M9", 498.796, 191.648],
+    ["M9", 488.796, 179.648],
+    ["M9", 488.796, 185.648],
+    ["M9", 488.796, 191.648]
 ]
 sources.VSS = [
-    ["M9", 51.852, 78.676],
-    ["M9", 51.852, 84.676],
-    ["M9", 51.852, 90.676],
-    ["M9", 41.852, 78.676],
-    ["M9", 41.852, 84.676],
-    ["M9", 41.852, 90.676],
-    ["M9", 51.852, 178.676],
-    ["M9", 51.852, 184.676],
-    ["M9", 51.852, 190.676],
-    ["M9", 41.852, 178.676],
-    ["M9", 41.852, 184.676],
-    ["M9", 41.852, 190.676],
-    ["M9", 101.852, 28.676],
-    ["M9", 101.852, 34.676],
-    ["M9", 101.852, 40.676],
-    ["M9", 91.852, 28.676],
-    ["M9", 91.852, 34.676],
-    ["M9", 91.852, 40.676],
-    ["M9", 101.852, 128.676],
-    ["M9", 101.852, 134.676],
-    ["M9", 101.852, 140.676],
-    ["M9", 91.852, 128.676],
-    ["M9", 91.852, 134.676],
-    ["M9", 91.852, 140.676],
-    ["M9", 101.852, 228.676],
-    ["M9", 101.852, 234.676],
-    ["M9", 101.852, 240.676],
-    ["M9", 91.852, 228.676],
-    ["M9", 91.852, 234.676],
-    ["M9", 91.852, 240.676],
-    ["M9", 151.852, 78.676],
-    ["M9", 151.852, 84.676],
-    ["M9", 151.852, 90.676],
-    ["M9", 141.852, 78.676],
-    ["M9", 141.852, 84.676],
-    ["M9", 141.852, 90.676],
-    ["M9", 151.852, 178.676],
-    ["M9", 151.852, 184.676],
-    ["M9", 151.852, 190.676],
-    ["M9", 141.852, 178.676],
-    ["M9", 141.852, 184.676],
-    ["M9", 141.852, 190.676],
-    ["M9", 201.852, 28.676],
-    ["M9", 201.852, 34.676],
-    ["M9", 201.852, 40.676],
-    ["M9", 191.852, 28.676],
-    ["M9", 191.852, 34.676],
-    ["M9", 191.852, 40.676],
-    ["M9", 201.852, 128.676],
-    ["M9", 201.852, 134.676],
-    ["M9", 201.852, 140.676],
-    ["M9", 191.852, 128.676],
-    ["M9", 191.852, 134.676],
-    ["M9", 191.852, 140.676],
-    ["M9", 201.852, 228.676],
-    ["M9", 201.852, 234.676],
-    ["M9", 201.852, 240.676],
-    ["M9", 191.852, 228.676],
-    ["M9", 191.852, 234.676],
-    ["M9", 191.852, 240.676],
-    ["M9", 251.852, 78.676],
-    ["M9", 251.852, 84.676],
-    ["M9", 251.852, 90.676],
-    ["M9", 241.852, 78.676],
-    ["M9", 241.852, 84.676],
-    ["M9", 241.852, 90.676],
-    ["M9", 251.852, 178.676],
-    ["M9", 251.852, 184.676],
-    ["M9", 251.852, 190.676],
-    ["M9", 241.852, 178.676],
-    ["M9", 241.852, 184.676],
-    ["M9", 241.852, 190.676],
-    ["M9", 301.852, 28.676],
-    ["M9", 301.852, 34.676],
-    ["M9", 301.852, 40.676],
-    ["M9", 291.852, 28.676],
-    ["M9", 291.852, 34.676],
-    ["M9", 291.852, 40.676],
-    ["M9", 301.852, 128.676],
-    ["M9", 301.852, 134.676],
-    ["M9", 301.852, 140.676],
-    ["M9", 291.852, 128.676],
-    ["M9", 291.852, 134.676],
-    ["M9", 291.852, 140.676],
-    ["M9", 301.852, 228.676],
-    ["M9", 301.852, 234.676],
-    ["M9", 301.852, 240.676],
-    ["M9", 291.852, 228.676],
-    ["M9", 291.852, 234.676],
-    ["M9", 291.852, 240.676],
-    ["M9", 351.852, 78.676],
-    ["M9", 351.852, 84.676],
-    ["M9", 351.852, 90.676],
-    ["M9", 341.852, 78.676],
-    ["M9", 341.852, 84.676],
-    ["M9", 341.852, 90.676],
-    ["M9", 351.852, 178.676],
-    ["M9", 351.852, 184.676],
-    ["M9", 351.852, 190.676],
-    ["M9", 341.852, 178.676],
-    ["M9", 341.852, 184.676],
-    ["M9", 341.852, 190.676],
-    ["M9", 401.852, 28.676],
-    ["M9", 401.852, 34.676],
-    ["M9", 401.852, 40.676],
-    ["M9", 391.852, 28.676],
-    ["M9", 391.852, 34.676],
-    ["M9", 391.852, 40.676],
-    ["M9", 401.852, 128.676],
-    ["M9", 401.852, 134.676],
-    ["M9", 401.852, 140.676],
-    ["M9", 391.852, 128.676],
-    ["M9", 391.852, 134.676],
-    ["M9", 391.852, 140.676],
-    ["M9", 401.852, 228.676],
-    ["M9", 401.852, 234.676],
-    ["M9", 401.852, 240.676],
-    ["M9", 391.852, 228.676],
-    ["M9", 391.852, 234.676],
-    ["M9", 391.852, 240.676],
-    ["M9", 451.852, 78.676],
-    ["M9", 451.852, 84.676],
-    ["M9", 451.852, 90.676],
-    ["M9", 441.852, 78.676],
-    ["M9", 441.852, 84.676],
-    ["M9", 441.852, 90.676],
-    ["M9", 451.852, 178.676],
-    ["M9", 451.852, 184.676],
-    ["M9", 451.852, 190.676],
-    ["M9", 441.852, 178.676],
-    ["M9", 441.852, 184.676],
-    ["M9", 441.852, 190.676],
-    ["M9", 501.852, 28.676],
-    ["M9", 501.852, 34.676],
-    ["M9", 501.852, 40.676],
-    ["M9", 491.852, 28.676],
-    ["M9", 491.852, 34.676],
-    ["M9", 491.852, 40.676],
-    ["M9", 501.852, 128.676],
-    ["M9", 501.852, 134.676],
-    ["M9", 501.852, 140.676],
-    ["M9", 491.852, 128.676],
-    ["M9", 491.852, 134.676],
-    ["M9", 491.852, 140.676],
-    ["M9", 501.852, 228.676],
-    ["M9", 501.852, 234.676],
-    ["M9", 501.852, 240.676],
-    ["M9", 491.852, 228.676],
-    ["M9", 491.852, 234.676],
-    ["M9", 491.852, 240.676]
+    ["M9", 53.796, 79.648],
+    ["M9", 53.796, 85.648],
+    ["M9", 53.796, 91.648],
+    ["M9", 43.796, 79.648],
+    ["M9", 43.796, 85.648],
+    ["M9", 43.796, 91.648],
+    ["M9", 53.796, 179.648],
+    ["M9", 53.796, 185.648],
+    ["M9", 53.796, 191.648],
+    ["M9", 43.796, 179.648],
+    ["M9", 43.796, 185.648],
+    ["M9", 43.796, 191.648],
+    ["M9", 103.796, 29.648],
+    ["M9", 103.796, 35.648],
+    ["M9", 103.796, 41.648],
+    ["M9", 93.796, 29.648],
+    ["M9", 93.796, 35.648],
+    ["M9", 93.796, 41.648],
+    ["M9", 103.796, 129.648],
+    ["M9", 103.796, 135.648],
+    ["M9", 103.796, 141.648],
+    ["M9", 93.796, 129.648],
+    ["M9", 93.796, 135.648],
+    ["M9", 93.796, 141.648],
+    ["M9", 103.796, 229.648],
+    ["M9", 103.796, 235.648],
+    ["M9", 103.796, 241.648],
+    ["M9", 93.796, 229.648],
+    ["M9", 93.796, 235.648],
+    ["M9", 93.796, 241.648],
+    ["M9", 153.796, 79.648],
+    ["M9", 153.796, 85.648],
+    ["M9", 153.796, 91.648],
+    ["M9", 143.796, 79.648],
+    ["M9", 143.796, 85.648],
+    ["M9", 143.796, 91.648],
+    ["M9", 153.796, 179.648],
+    ["M9", 153.796, 185.648],
+    ["M9", 153.796, 191.648],
+    ["M9", 143.796, 179.648],
+    ["M9", 143.796, 185.648],
+    ["M9", 143.796, 191.648],
+    ["M9", 203.796, 29.648],
+    ["M9", 203.796, 35.648],
+    ["M9", 203.796, 41.648],
+    ["M9", 193.796, 29.648],
+    ["M9", 193.796, 35.648],
+    ["M9", 193.796, 41.648],
+    ["M9", 203.796, 129.648],
+    ["M9", 203.796, 135.648],
+    ["M9", 203.796, 141.648],
+    ["M9", 193.796, 129.648],
+    ["M9", 193.796, 135.648],
+    ["M9", 193.796, 141.648],
+    ["M9", 203.796, 229.648],
+    ["M9", 203.796, 235.648],
+    ["M9", 203.796, 241.648],
+    ["M9", 193.796, 229.648],
+    ["M9", 193.796, 235.648],
+    ["M9", 193.796, 241.648],
+    ["M9", 253.796, 79.648],
+    ["M9", 253.796, 85.648],
+    ["M9", 253.796, 91.648],
+    ["M9", 243.796, 79.648],
+    ["M9", 243.796, 85.648],
+    ["M9", 243.796, 91.648],
+    ["M9", 253.796, 179.648],
+    ["M9", 253.796, 185.648],
+    ["M9", 253.796, 191.648],
+    ["M9", 243.796, 179.648],
+    ["M9", 243.796, 185.648],
+    ["M9", 243.796, 191.648],
+    ["M9", 303.796, 29.648],
+    ["M9", 303.796, 35.648],
+    ["M9", 303.796, 41.648],
+    ["M9", 293.796, 29.648],
+    ["M9", 293.796, 35.648],
+    ["M9", 293.796, 41.648],
+    ["M9", 303.796, 129.648],
+    ["M9", 303.796, 135.648],
+    ["M9", 303.796, 141.648],
+    ["M9", 293.796, 129.648],
+    ["M9", 293.796, 135.648],
+    ["M9", 293.796, 141.648],
+    ["M9", 303.796, 229.648],
+    ["M9", 303.796, 235.648],
+    ["M9", 303.796, 241.648],
+    ["M9", 293.796, 229.648],
+    ["M9", 293.796, 235.648],
+    ["M9", 293.796, 241.648],
+    ["M9", 353.796, 79.648],
+    ["M9", 353.796, 85.648],
+    ["M9", 353.796, 91.648],
+    ["M9", 343.796, 79.648],
+    ["M9", 343.796, 85.648],
+    ["M9", 343.796, 91.648],
+    ["M9", 353.796, 179.648],
+    ["M9", 353.796, 185.648],
+    ["M9", 353.796, 191.648],
+    ["M9", 343.796, 179.648],
+    ["M9", 343.796, 185.648],
+    ["M9", 343.796, 191.648],
+    ["M9", 403.796, 29.648],
+    ["M9", 403.796, 35.648],
+    ["M9", 403.796, 41.648],
+    ["M9", 393.796, 29.648],
+    ["M9", 393.796, 35.648],
+    ["M9", 393.796, 41.648],
+    ["M9", 403.796, 129.648],
+    ["M9", 403.796, 135.648],
+    ["M9", 403.796, 141.648],
+    ["M9", 393.796, 129.648],
+    ["M9", 393.796, 135.648],
+    ["M9", 393.796, 141.648],
+    ["M9", 403.796, 229.648],
+    ["M9", 403.796, 235.648],
+    ["M9", 403.796, 241.648],
+    ["M9", 393.796, 229.648],
+    ["M9", 393.796, 235.648],
+    ["M9", 393.796, 241.648],
+    ["M9", 453.796, 79.648],
+    ["M9", 453.796, 85.648],
+    ["M9", 453.796, 91.648],
+    ["M9", 443.796, 79.648],
+    ["M9", 443.796, 85.648],
+    ["M9", 443.796, 91.648],
+    ["M9", 453.796, 179.648],
+    ["M9", 453.796, 185.648],
+    ["M9", 453.796, 191.648],
+    ["M9", 443.796, 179.648],
+    ["M9", 443.796, 185.648],
+    ["M9", 443.796, 191.648],
+    ["M9", 503.796, 29.648],
+    ["M9", 503.796, 35.648],
+    ["M9", 503.796, 41.648],
+    ["M9", 493.796, 29.648],
+    ["M9", 493.796, 35.648],
+    ["M9", 493.796, 41.648],
+    ["M9", 503.796, 129.648],
+    ["M9", 503.796, 135.648],
+    ["M9", 503.796, 141.648],
+    ["M9", 493.796, 129.648],
+    ["M9", 493.796, 135.648],
+    ["M9", 493.796, 141.648],
+    ["M9", 503.796, 229.648],
+    ["M9", 503.796, 235.648],
+    ["M9", 503.796, 241.648],
+    ["M9", 493.796, 229.648],
+    ["M9", 493.796, 235.648],
+    ["M9", 493.796, 241.648]
 ]
