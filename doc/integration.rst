@@ -7,61 +7,67 @@ with two ``fakeram7_64x256`` SRAMs each, and its own spine logic along the south
 runs its core clock at 1.0 GHz at SS, 0.63 V, 100 C.
 
 The views are built by ``make handoff`` from the routed databases that signoff judged (see Timing models). Unless
-stated otherwise, the figures below come from the top of run leshan_eq-route-2, judged by run
-leshan_eq-signoff-1, on the engine of run eq_engine-route-3, judged by runs eq_engine-signoff-1 and -2. The block is
-not signed off, and the figures that miss a limit are listed under Open items.
+stated otherwise, the figures below come from the top of run leshan_eq-route-3, judged by run leshan_eq-signoff-3,
+on the engine of run eq_engine-route-5, judged by run eq_engine-signoff-4. The block is not signed off, and the
+figures that miss a limit are listed under Open items.
 
 Outline and pins
 ----------------
 
-The outline is a 538.704 x 269.352 um rectangle with its origin at the lower left corner. The eight engines stand
-in one row along the north side, and the spine fills the 58 um below them. Every signal pin lies on the south edge.
+The outline is a 542.592 x 271.296 um rectangle with its origin at the lower left corner. The eight engines
+(56.16 x 211.95 um each) stand in one row along the north side, 10.37 um apart, and the spine fills the 59.09 um
+below them. Every signal pin lies on the south edge.
 
 ================  ===================================================================================
 item              value
 ================  ===================================================================================
-outline           538.704 x 269.352 um, LEF class BLOCK
+outline           542.592 x 271.296 um, LEF class BLOCK
 signal pins       611, all on M5, 0.024 x 0.192 um, from y = 0 into the block
-pin pitch         0.096 um (two M5 tracks), 0.96 um between the five centre pins
+pin pitch         0.096 um (two M5 tracks), 0.96 um on either side of the five centre pins
+pin band          y = 0 to 1.08 um along the whole south edge, with no rows and no power grid
 signal layers     M1 to M7 inside the block, so M1 to M9 are obstructed over the whole outline
 power layers      M8 and M9 carry VDD and VSS only
 ================  ===================================================================================
 
 The pins are in the order that the gearbox and the FEC expect, west to east. Each bus is in index order, bit 0
-westmost.
+westmost. The positions are the pin centres in the routed top (leshan_eq-route-3).
 
 =======================  ========================================================================  ==================
 group                    pins, west to east                                                        x of the pins (um)
 =======================  ========================================================================  ==================
-west scan                ``scan_in[c]``, ``scan_out[c]`` in pairs for c = 0 to 15, 32, 33 and 36   1.968 to 5.520
-ring                     ``ring_in_valid``, ``ring_in_data[0:7]``, ``ring_out_valid``,             5.616 to 7.248
+west scan                ``scan_in[c]``, ``scan_out[c]`` in pairs for c = 0 to 15, 32, 33 and 36   1.980 to 5.532
+ring                     ``ring_in_valid``, ``ring_in_data[0:7]``, ``ring_out_valid``,             5.628 to 7.260
                          ``ring_out_data[0:7]``
-samples                  ``adc_data[0:383]``, ``adc_valid``                                        229.584 to 266.448
-centre                   ``rst_n``, ``clk``, ``scan_en``, ``ring_clk``, ``ring_rst_n``              267.408 to 271.248
-decisions                ``fec_valid``, ``fec_data[0:127]``                                        272.208 to 284.496
-east scan                ``scan_in[c]``, ``scan_out[c]`` in pairs for c = 34, 35 and 16 to 31      533.328 to 536.688
+samples                  ``adc_data[0:383]``, ``adc_valid``                                        231.564 to 268.428
+centre                   ``rst_n``, ``clk``, ``scan_en``, ``ring_clk``, ``ring_rst_n``              269.388 to 273.228
+decisions                ``fec_valid``, ``fec_data[0:127]``                                        274.188 to 286.476
+east scan                ``scan_in[c]``, ``scan_out[c]`` in pairs for c = 34, 35 and 16 to 31      537.228 to 540.588
 =======================  ========================================================================  ==================
 
-The retimer reaches every pin from the south on M5, or on M4 and M6 through a via at the pin. Nothing of the
-retimer may be placed or routed over the outline, because the block's own grid, bumps and spine wiring use every
-layer there. The block needs no halo of its own beyond its edge.
+The retimer reaches every pin from the south on M5, or on M4 and M6 through a via at the pin. Inside the block the
+pins escape through the pin band, which keeps the pin wires clear of the spine's M5 straps and of the bottom row's
+rails. Nothing of the retimer may be placed or routed over the outline, because the block's own grid, bumps and
+spine wiring use every layer there. The block needs no halo of its own beyond its edge.
 
 Supply
 ------
 
 VDD and VSS enter from bumps over the block, in a checkerboard of 50 um pitch centred on the outline: 10 columns
-by 5 rows, 25 bumps of each net. Under each bump column, M9 straps 1.6 um wide alternate VDD and VSS every 5 um,
-so that every bump has two straps of its own net under its 16 um pad. M8 straps run across them in the same way
-under the bump rows. The M9 straps are the supply pins of the abstract.
+by 5 rows, 25 bumps of each net, with the south-west bump (VDD) at (46.296, 35.648) um. Under each bump column, M9
+straps 1.6 um wide alternate VDD and VSS every 5 um, so that every bump has two straps of its own net under its
+16 um pad. M8 straps run across them in the same way, 27 of each net. The M9 straps are the supply pins of the
+abstract. The bump plan that signoff uses (``signoff/leshan_eq.bumps.toml``, written by
+``flow/leshan_eq/bumps.tcl`` from the floorplan) feeds each rail at three points on each of the two own-net straps
+under every bump, 150 points a net.
 
 ===========  ====================================================================================
 item         value
 ===========  ====================================================================================
-VDD pins     54 M9 straps, 1.6 um wide, from y = 6.646 to 268.246 um, 10 um apart
+VDD pins     54 M9 straps, 1.6 um wide, from y = 8.428 to 270.028 um, 10 um apart, the first at x = 7.996 um
 VSS pins     54 M9 straps, the same, offset 5 um from the VDD straps
 bumps        VDD and VSS in a 50 um checkerboard, 25 of each, as the block's grid expects them
-feed         M9 and M8 to M7 straps over spine and engines, the engines' M6 pins, M5 and M6 straps and
-             M1 and M2 rails in the spine
+feed         M9 and M8 to M7 straps over spine and engines, the engines' M6 pins, M5 straps every 2.7 um
+             and M6 straps in the spine, M1 and M2 rails
 ===========  ====================================================================================
 
 The specification allows a static drop of 3% on each rail at 1.25 times the power-virus load, counted from the
@@ -72,18 +78,21 @@ it and must be budgeted by the chip on top of the block's 3%.
 ========================================  =========  =======================================  ======================
 figure                                    limit      measured                                 run
 ========================================  =========  =======================================  ======================
-power at the virus load (typical corner)             206.4 mW, of which 185.7 mW in engines   leshan_eq-signoff-1
-engine power at the virus load                       23.2 mW, 11.7 mW of it in its two SRAMs  eq_engine-signoff-2
-drop inside the engine                    0.6%       0.30% (2.1 mV)                           eq_engine-signoff-1
-drop at the top, VDD                      1.8%       1.92% (13.4 mV)                          leshan_eq-signoff-1
-drop at the top, VSS                      1.8%       3.26% (22.8 mV)                          leshan_eq-signoff-1
-both levels                               2.4%       3.55%                                    check-targets-1
+top power at the virus load (TT)                     183.9 mW, each engine at 21.07 mW        leshan_eq-ir-3
+engine power at the virus load (TT)                  21.1 mW, 11.7 mW of it in its two SRAMs  eq_engine-signoff-4
+drop inside the engine, VDD               0.6%       0.27% (1.91 mV)                          eq_engine-signoff-4
+drop inside the engine, VSS               0.6%       0.26% (1.81 mV)                          eq_engine-signoff-4
+drop at the top, VDD                      1.8%       0.88% (6.16 mV), at u_engine2            leshan_eq-ir-3
+drop at the top, VSS                      1.8%       1.02% (7.13 mV), in the spine's middle   leshan_eq-ir-3
+both levels                               2.4%       1.29%                                    check-targets-2
 ========================================  =========  =======================================  ======================
 
 Each SRAM is counted at 3 mW, as the specification asks, by the setting that adds 3 mW to every
-``fakeram7_64x256`` instance in the engine's power and IR analysis. The block draws about 295 mA at 0.7 V at the virus
-load, about 12 mA a bump. The top's drop exceeds its share (see Open items), so at present the block itself uses
-3.55% of the supply at the virus load and 4.4% at 1.25 times that load, over its 3%.
+``fakeram7_64x256`` instance in the engine's power and IR analysis. The top's figures come from its power and
+IR checks run again (leshan_eq-ir-3) once the engine's own run had finished, with each engine at the 21.07 mW of
+that run; the whole sign-off leshan_eq-signoff-3 had run beside the engine's and counted the engines at 0 mW.
+The 183.9 mW at 0.7 V are about 263 mA, or about 11 mA a bump. The block uses 1.29% of the 3% that the
+specification allows from the bumps (at 1.25 times the virus load, 1.6%).
 
 Clocks
 ------
@@ -107,26 +116,27 @@ on ``adc_*`` may arrive up to 0.40 ns after the clock edge as the mean register 
 of the period each way. The minimum input delay is 0 on every port.
 
 The mean arrival is the insertion delay that the retimer's clock tree must balance the block against. The earliest
-and latest sinks come from the routed top's own timing (``make handoff``, leshan_eq-route-2, rising edge, with the
-SDC's derates and BUFx4 driver at the clock pins).
+and latest sinks come from the routed top's own timing (``make handoff``, leshan_eq-route-3 with signoff's
+parasitics of leshan_eq-signoff-3, rising edge, with the SDC's derates and BUFx4 driver at the clock pins).
 
 =============  ====================  ===========  ===========  ===========
 clock          figure                SS           TT           FF
 =============  ====================  ===========  ===========  ===========
-``clk``        mean register         549.8 ps     411.4 ps     333.5 ps
-``clk``        earliest sink         283.1 ps     363.3 ps     291.6 ps
-``clk``        latest sink           642.2 ps     457.7 ps     372.8 ps
-``clk``        register skew         83.7 ps
-``ring_clk``   mean register         75.2 ps      55.8 ps      44.4 ps
-``ring_clk``   earliest to latest    68.2 to      50.5 to      40.1 to
-                                     82.6 ps      61.6 ps      49.2 ps
+``clk``        mean register         577.3 ps     430.8 ps     348.2 ps
+``clk``        earliest sink         491.5 ps     373.9 ps     304.7 ps
+``clk``        latest sink           644.9 ps     467.1 ps     378.6 ps
+``clk``        register skew         82.6 ps
+``ring_clk``   mean register         84.5 ps      64.2 ps      52.9 ps
+``ring_clk``   earliest to latest    75.9 to      57.5 to      47.2 to
+                                     99.2 ps      75.3 ps      62.0 ps
 =============  ====================  ===========  ===========  ===========
 
-The mean arrivals and the skew are signoff's figures (leshan_eq-signoff-1). The ``clk`` figures are estimates,
-because the engines' registers are reached through the engines' abstract, whose Liberty view gives the insertion
-inside each engine. At SS the earliest sink is the clock pin of ``u_engine0``, and the latest is one register in
-``u_adapt`` whose clock pin has a slew of 173 ps at TT, an open item. The engines' registers are clocked 16 to 38 ps
-before the top's mean at SS (leshan_eq-route-2).
+The mean arrivals and the skew are signoff's figures for the top's own registers (leshan_eq-signoff-3). The
+earliest and latest ``clk`` sinks are estimates, because the engines' registers are reached through the engines'
+abstract, whose Liberty view gives the insertion inside each engine. Each engine's ``clk`` pin has a buffer of its
+own in the spine, and inside the engine the pin drives one root buffer. From its pin, an engine clocks its registers
+at a mean of 260.6, 194.6 and 157.2 ps at SS, TT and FF (eq_engine-signoff-4). The top's clock tree placed the
+engines' registers 15.5 ps before to 4.4 ps after the top's mean at SS (leshan_eq-route-3).
 
 Resets
 ------
@@ -175,14 +185,14 @@ take is the early clock-to-output less the hold constraint, less the wire.
 ====================================  ===========  ===========  ===========
 figure (view)                         SS           TT           FF
 ====================================  ===========  ===========  ===========
-``ring_out_*`` clock-to-output        381.1        300.2        250.5
-``ring_in_*`` setup                   610.6        444.2        351.4
-``ring_in_*`` hold                    -77.2        -71.6        -63.7
+``ring_out_*`` clock-to-output        385.8        287.6        235.4
+``ring_in_*`` setup                   594.0        413.7        313.5
+``ring_in_*`` hold                    -37.6        -30.0        -24.7
 ====================================  ===========  ===========  ===========
 
-The routed top reads up to 48 ps worse than the view on these ports (Timing models), and its early clock-to-output
-is as low as 365.7, 283.1 and 231.7 ps at SS, TT and FF. Hold between neighbours is then met for a ``ring_clk`` skew
-of up to about 280 ps at FF, less the wire, and setup leaves more than 8 ns of the period to the wire between blocks.
+The routed top reads up to 43 ps worse than the view on these ports (Timing models), and its early clock-to-output
+is as low as 351.0, 259.6 and 207.6 ps at SS, TT and FF. Hold between neighbours is then met for a ``ring_clk`` skew
+of up to about 225 ps at FF, less the wire, and setup leaves more than 8 ns of the period to the wire between blocks.
 
 Scan and test mode
 ------------------
@@ -194,9 +204,9 @@ no chain.
 ==========  ==============  ============  ===========================================
 chains      clock           flops         count from
 ==========  ==============  ============  ===========================================
-0 to 31     ``clk``         1,245, 1,246  each engine's four chains, eq_engine-route-3
-32 to 35    ``clk``         856 or 857    leshan_eq-place-1
-36          ``ring_clk``    67            leshan_eq-place-1
+0 to 31     ``clk``         1,245, 1,246  each engine's four chains, eq_engine-route-5
+32 to 35    ``clk``         1,053, 1,054  leshan_eq-route-3
+36          ``ring_clk``    67            leshan_eq-route-3
 ==========  ==============  ============  ===========================================
 
 The scan flops have an inverting output, so a chain inverts its data or not with its length, as the scan stitch
@@ -217,8 +227,8 @@ The sixteen SRAMs are tested at speed through the ring, in the ``bist`` mode of 
    failed.
 
 After the test each engine clears its SRAMs and returns its credits, and traffic resumes without a reset. The
-SRAMs are counted at 3 mW each in the power and IR figures above, and the BIST run of the testbench passes on the
-final netlist (leshan_eq-signoff-1 after commit 6cd3f81).
+SRAMs are counted at 3 mW each in the engine's power and IR figures above, and the BIST run of the testbench
+passes on the final netlist (leshan_eq-signoff-3).
 
 Timing models
 -------------
@@ -228,76 +238,87 @@ parasitics that signoff extracted from it, after checking by checksum that the d
 the engine's abstract and views are the files that signoff judged. The SDC of each mode is the level's own
 constraints, resolved in one session with the three corners loaded and written without variables or sourced files.
 Its port budgets refer to the register nearest the mean clock arrival at all three corners, which may differ from
-the register that signoff picks at each corner: on leshan_eq-route-2 this moves the worst FF hold slack in func mode
-from -6.9 to -6.2 ps.
+the register that signoff picks at each corner. On leshan_eq-route-3 the func-mode SDC gives the same worst slacks
+as signoff, +85.6 ps setup and -1.2 ps hold.
 
 The Liberty views are written one corner a session (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), in func mode,
 with no driving cell on any port. The engine's come from its flow (flow/eq_engine/views.tcl) with the flow's own
 extraction; the top's from ``scripts/handoff_liberty.tcl`` with signoff's. The tool leaves the SDC's derates out of
-every arc. The SRAM has a typical view only, which the engine reads at every corner with a 10% derate instead of 5%. The SRAMs lie inside the engines, behind registers at every engine port, so no port arc of either view crosses
+every arc. The SRAM has a typical view only, which the engine reads at every corner with a 10% derate instead of
+5%. The SRAMs lie inside the engines, behind registers at every engine port, so no port arc of either view crosses
 an SRAM, but the engine's internal paths rest on that typical view.
 
 The top's views were held against the routed top's own timing on the same ports, one corner at a time
-(``make handoff``, leshan_eq-route-2 with the views of eq_engine-route-3, signoff's parasitics of
-leshan_eq-signoff-1). Differences are view less routed, in ps, over all ports of a group. Rows of the engines' scan
+(``make handoff``, leshan_eq-route-3 with the views of eq_engine-route-5, signoff's parasitics of
+leshan_eq-signoff-3). Differences are view less routed, in ps, over all ports of a group. Rows of the engines' scan
 ports are estimates, since those paths end or start in an engine.
 
 ======================  ======================  ===================  ===================  ===================
 ports                   figure                  SS                   TT                   FF
 ======================  ======================  ===================  ===================  ===================
-``adc_*`` (385)         setup                   -17.9 to -7.6        -15.9 to -9.4        -14.4 to -9.8
-``adc_*``               hold                    -64.4 to -51.2       -43.5 to -34.3       -31.8 to -25.1
-``fec_*`` (129)         clock-to-output, late   -65.5 to -54.2       -43.8 to -36.8       -32.0 to -27.0
-``fec_*``               clock-to-output, early  +24.2 to +52.2       +21.1 to +33.9       +19.6 to +27.0
-``ring_*`` (9 each)     setup                   -48.2 to -14.5       -31.6 to -11.6       -24.4 to -9.8
-``ring_*``              hold                    -24.2 to -3.8        -18.0 to -5.2        -14.1 to -5.2
-``ring_*``              clock-to-output, late   -44.2 to -21.5       -30.8 to -14.7       -23.4 to -11.0
-``ring_*``              clock-to-output, early  +11.0 to +28.3       +9.8 to +27.4        +10.4 to +25.6
-``rst_n``               recovery                -4.0                 -7.0                 -8.5
-``ring_rst_n``          recovery                +3.0                 +1.6                 +0.6
-top scan chains (5)     setup                   -18.0 to -5.5        -18.2 to -5.5        -17.5 to -5.7
-top scan chains         hold                    -59.7 to -20.2       -40.8 to -14.8       -30.3 to -11.5
-top scan chains         clock-to-output, late   -79.7 to -33.0       -53.9 to -23.7       -40.9 to -17.9
-engine chains (32)      setup, estimate         -11.3 to +5.3        -14.7 to -0.4        -16.3 to -2.8
-engine chains           hold, estimate          -49.4 to -31.5       -34.4 to -20.8       -27.5 to -15.8
-engine chains           clock-to-output, late,  -86.9 to -53.8       -60.1 to -36.5       -47.3 to -27.8
+``adc_*`` (385)         setup                   -18.5 to -12.0       -16.5 to -12.2       -15.0 to -11.8
+``adc_*``               hold                    -63.6 to -56.0       -43.4 to -37.8       -31.9 to -27.8
+``fec_*`` (129)         clock-to-output, late   -67.7 to -55.2       -45.6 to -37.7       -33.4 to -28.0
+``fec_*``               clock-to-output, early  +35.5 to +66.3       +24.2 to +41.6       +19.6 to +30.2
+``ring_*`` (9 each)     setup                   -43.2 to -11.9       -28.9 to -10.1       -22.4 to -8.9
+``ring_*``              hold                    -21.6 to -2.5        -15.2 to -3.5        -11.3 to -3.9
+``ring_*``              clock-to-output, late   -34.2 to -22.4       -23.3 to -15.1       -17.3 to -11.3
+``ring_*``              clock-to-output, early  +16.0 to +34.9       +13.2 to +28.2       +13.4 to +27.7
+``rst_n``               recovery                -6.4                 -8.3                 -9.2
+``ring_rst_n``          recovery                +4.2                 +1.9                 +0.5
+top scan chains (5)     setup                   -32.0 to -17.1       -23.0 to -10.1       -18.6 to -8.0
+top scan chains         hold                    -59.4 to -3.3        -40.9 to -3.3        -30.6 to -3.4
+top scan chains         clock-to-output, late   -79.8 to -21.1       -55.2 to -15.0       -42.3 to -11.2
+top scan chains         clock-to-output, early  +24.3 to +47.1       +19.4 to +38.2       +18.6 to +35.8
+engine chains (32)      setup, estimate         -17.9 to -3.4        -14.7 to -6.2        -15.7 to -6.3
+engine chains           hold, estimate          -46.9 to -22.9       -33.5 to -16.7       -26.5 to -13.4
+engine chains           clock-to-output, late,  -126.9 to -58.1      -85.9 to -40.4       -62.8 to -30.8
                         estimate
+engine chains           clock-to-output,        -18.4 to +46.3       -10.1 to +43.3       -3.0 to +42.4
+                        early, estimate
 ======================  ======================  ===================  ===================  ===================
 
-The views are optimistic against the routed top by up to 87 ps at SS. Most of it is the 5% derate that the views
-leave out, taken on clock paths of 0.3 to 0.6 ns, and the rest is the input slew of the SDC's BUFx4 driver. The
-views hold a single clock-to-output, the late one, so a hold check at the retimer on an output uses a figure up to
-52 ps above the routed early one. The retimer must therefore time the block with derates on the view's arcs, or add
-these differences as margin, at SS at least 87 ps on clock-to-output, 48 ps on setup and 65 ps on hold.
+The views are optimistic against the routed top by up to 80 ps at SS on the top's own ports, and by up to 127 ps
+on the engines' scan outputs, which is an estimate. Most of it is the 5% derate that the views leave out, taken on
+clock paths of 0.3 to 0.6 ns, and the rest is the input slew of the SDC's BUFx4 driver. The views hold a single
+clock-to-output, the late one, so a hold check at the retimer on an output uses a figure up to 66 ps above the
+routed early one. The retimer must therefore time the block with derates on the view's arcs, or add these
+differences as margin, at SS at least 127 ps on clock-to-output, 43 ps on setup and 64 ps on hold.
 The views' clock tree path arcs on ``clk`` do not match the routed insertion (see Open items), so the Clocks section
 gives the figures to balance against.
 
 Open items
 ----------
 
-The block is not signed off. The top's last whole sign-off, leshan_eq-signoff-1, ended SIGNOFF FAIL, and the
-engine's, eq_engine-signoff-2, SIGNOFF OPEN. Each item below stands in signoff/pending or the README with its figure
-and cause, and each may change the views once fixed.
+The block is not signed off. The top's sign-off, leshan_eq-signoff-3, ended SIGNOFF FAIL, and the engine's,
+eq_engine-signoff-4, SIGNOFF FAIL on its one slew item, which is pending since. Each item below stands in
+signoff/pending or in the verdicts of those runs, and each may change the views once fixed.
 
-- Engine routing: one marker at an SRAM pin (``rd_out[0]``) against the SRAM below it, since the two are stacked
-  flush. A gap of one M4 track needs a new engine floorplan and run (eq_engine-signoff-1).
-- Top routing and DRC: 65 routing markers, 2 shorts (``adc_data[198]`` to ``adc_data[200]`` on M4, ``adc_data[256]``
-  to a buffer's net on M6) and 30 M5.S.2 markers, all at the south edge's pins within 0.3 um of the edge, where the
-  pin wires on M4 and M5 run beside VSS shapes of the grid on M5 (leshan_eq-signoff-1). The grid must stay clear of
-  the pin span, or the pins move.
-- IR drop: at the top VSS 3.26% and VDD 1.92% against 1.8%, and 3.55% for both levels against 2.4%
-  (leshan_eq-signoff-1, check-targets-1). The VSS drop peaks in the bottom row under the pin span at (251.3, 0.27) um.
-- Slew: 78 pins over the 320 ps limit at SS, 4 at TT and 3 at FF, on long wires to the far half of ``u_dist``; one
-  clock pin at 173 ps against 60 ps at TT (``u_adapt.half[1].far_sum[23]``).
-- Hold: -6.9 ps at FF on three paths from ``scan_in[5]`` into ``u_engine1/scan_in[1]`` (leshan_eq-signoff-1).
-- Flat timing of both final netlists: func and bist SS setup -8 ps and hold -2 ps, FF hold -14 ps, shift FF hold
-  -10 ps (check-flat-1). The engine's clock port feeds two buffers that see the top's long clock wire 18 ps apart.
-- Spine: the routed top crosses its worst cut with 1,635 nets against a capacity of 1,533 wires.
-- Power virus: 1.193 times the sustained workload's standard-cell power against 1.2 (power-virus-1).
-- Size: the engine has 32,404 synthesized cells against a planned 25,000, at the smallest accepted tap count.
+- Engine slew: one pin at 320.4 ps against 320 ps at FF in every mode (``_49814_/B``, eq_engine-signoff-4). Its
+  driver has no faster flavour, and the ECO swaps flavours only, so a larger driver needs a new placement and
+  route.
+- Top slew: 12 pins over 320 ps at SS, none at TT or FF, the worst at ``u_dist.half[0].far_data[6]`` at 330 ps on
+  a long wire from a placement repair buffer (leshan_eq-signoff-3). The top was built and its ECO chose its swaps
+  against the views of eq_engine-route-4, while its sign-off read those of eq_engine-route-5. The ECO run again on
+  route-5's views (leshan_eq-eco-2) leaves 2 pins in the flow's own analysis, and is not signed off.
+- Top hold: -1.2 ps at FF in every mode on one path, ``u_dist.half[1].near_data[380]`` into
+  ``u_engine4/bcast_data[380]`` (leshan_eq-signoff-3), with the same cause. leshan_eq-eco-2 meets it at +0.2 ps in
+  the flow, not yet signed off.
+- Levels: leshan_eq-signoff-3's levels check found no passing run of the engine on the engine's GDS; the engine's
+  own run (eq_engine-signoff-4) says FAIL on its one slew pin. That run also counted every engine at 0 mW in its
+  power and IR analysis, because the two sign-offs ran at the same time; the power and IR checks were run again
+  afterwards (leshan_eq-ir-3, see Supply).
+- Pending rows: leshan_eq-signoff-3 failed the ir and drc groups only on rows of signoff/pending for the IR drop
+  and the M5.S.2 markers that had nothing left under them; the rows are gone. Routing has 0 markers, LVS passes,
+  and the DRC deck found no judged marker in the 308 windows that it ran.
+- Flat timing of both final netlists with signoff's parasitics (check-flat-2 on eq_engine-signoff-4 and
+  leshan_eq-signoff-3): func SS setup -34 ps and hold -2 ps, func FF hold -9 ps, shift SS hold -2 ps. The worst
+  setup path runs from ``u_adapt.half[0].far_coef[2]`` over a long wire into ``u_engine7``'s tap bank, and the worst
+  hold path is the one into ``u_engine4`` above, whose registers the flat clock tree reaches 66 ps after the
+  launching flop at FF.
 - Views: the top's Liberty views give ``clk`` clock tree paths that are not its insertion delays. At SS the view
-  gives 270.8 to 331.7 ps on the rising edge against 283.1 to 642.2 ps routed, and at TT and FF its minimum exceeds
-  its maximum (364.1 and 284.7 ps at TT). The clock tree of a retimer that balances by these arcs will clock the
-  block early; until the views carry the routed figures, balance against the Clocks section.
+  gives 255.5 to 309.3 ps on the rising edge against 491.5 to 644.9 ps routed, and at FF its minimum (310.7 ps)
+  exceeds its maximum (211.8 ps). The clock tree of a retimer that balances by these arcs will clock the block
+  early; until the views carry the routed figures, balance against the Clocks section.
 - Views: the Liberty views list ``VDD`` and ``VSS`` as signal inputs without arcs, not as power pins, and leave out
   the SDC's derates (see Timing models).

@@ -71,3 +71,8 @@ check-flat-2,2026-12-20,6864dbe,leshan_eq,flat,-0.034,,-0.009,,,,,flat sta on eq
 ci-rehearsal-5,2026-12-20,a340a00,leshan_eq,3_place,,,,,,,,make ci with coverage from a clean clone: exit 0 in 53 minutes on an oversubscribed machine
 spine-count-1,2026-12-20,c2de2ee,leshan_eq,spine,,,,,,,,the spine's capacity over M2 M4 M6: leshan_eq-route-2's worst cut 1732 routed wires against 2501 (fits)
 power-virus-2,2026-12-20,e1e1841,leshan_eq,power,,,,,,,,virus with adaptation ring reads and block tags: whole block 1.295 and one engine 1.217 against the workload on the route-2 and route-3 databases
+power-virus-3,2026-12-20,b7b30b5,leshan_eq,power,,,,,,,,virus on the route-5 and route-3 databases with signoff's parasitics: whole block 1.275 (176.6 against 138.5 mW); u_engine0 1.214
+leshan_eq-signoff-3,2026-12-20,6864dbe,leshan_eq,signoff,0.085593,0,-0.001239,,0,2817,18362,whole signoff --record beside the engine's: FAIL on slack (hold -1.2 ps one path) levels and two empty pending rows (ir drc); electrical open (12 slew pins at SS); routing lvs drc clocks gatesim pass; engines counted at 0 mW
+leshan_eq-ir-3,2026-12-20,6864dbe,leshan_eq,signoff,,,,,,,,signoff --only power,ir after the engine's report: 183.9 mW; IR VDD 0.88% VSS 1.02% against 1.8% (PASS)
+check-targets-2,2026-12-20,6864dbe,leshan_eq,targets,,,,,,,,all 13 pass: utilization 53.5% channels 10.37 um SLVT 1.4/4.2/1.6%; virus 1.27; IR top 1.02% levels 1.29%; spine 1415 of 2563
+checks-3,2026-12-20,6864dbe,leshan_eq,checks,,,,,,,,four-state PASS; scan shift of the final netlists PASS (4 engine and 37 top chains)
