@@ -227,8 +227,17 @@ The sixteen SRAMs are tested at speed through the ring, in the ``bist`` mode of 
    failed.
 
 After the test each engine clears its SRAMs and returns its credits, and traffic resumes without a reset. The
-SRAMs are counted at 3 mW each in the engine's power and IR figures above, and the BIST run of the testbench
-passes on the final netlist (leshan_eq-signoff-3).
+SRAMs are counted at 3 mW each in the engine's power and IR figures above. The testbench's memory-test runs
+pass on the synthesized and final netlists of both levels, in the gate-level runs of eq_engine-signoff-4 and
+leshan_eq-signoff-3 (``bist_fault`` plants a stuck bit in the SRAM models and expects every engine's fail bit, then a bit stuck
+only while ``clk`` is high and expects a pass)::
+
+    eq_engine synth/test=bist        passes from seed1, seed2, seed3, ones
+    eq_engine final/test=bist        passes from seed1, seed2, seed3, ones
+    eq_engine final/test=bist_fault  passes from seed1, seed2, seed3, ones
+    leshan_eq synth/test=bist        passes from seed1, seed2, seed3, ones
+    leshan_eq final/test=bist        passes from seed1, seed2, seed3, ones
+    leshan_eq final/test=bist_fault  passes from seed1, seed2, seed3, ones
 
 Timing models
 -------------
