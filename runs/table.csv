@@ -76,3 +76,4 @@ leshan_eq-signoff-3,2026-12-20,6864dbe,leshan_eq,signoff,0.085593,0,-0.001239,,0
 leshan_eq-ir-3,2026-12-20,6864dbe,leshan_eq,signoff,,,,,,,,signoff --only power,ir after the engine's report: 183.9 mW; IR VDD 0.88% VSS 1.02% against 1.8% (PASS)
 check-targets-2,2026-12-20,6864dbe,leshan_eq,targets,,,,,,,,all 13 pass: utilization 53.5% channels 10.37 um SLVT 1.4/4.2/1.6%; virus 1.27; IR top 1.02% levels 1.29%; spine 1415 of 2563
 checks-3,2026-12-20,6864dbe,leshan_eq,checks,,,,,,,,four-state PASS; scan shift of the final netlists PASS (4 engine and 37 top chains)
+ci-rehearsal-6,2026-12-20,cbbcca8,leshan_eq,3_place,,,,,,,,make ci with coverage from a clean clone on an idle machine: exit 0 in 26 minutes
