@@ -24,6 +24,17 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The engine's timing view holds one arc a pin, from the late analysis and
+# without derates (write_timing_model ignores them), so the early derate above
+# left the engine's clock-to-output 12 ps longer than flat timing read it
+# (u_engine0 acc_rd_data[15] at FF: 211.6 ps on the view, 199.2 ps flat), and
+# the top met hold on paths that flat timing missed (check-flat-3). With 0.90 on
+# the engine's arcs, the top's analysis of release 1.0 read those paths 0.4 ps
+# below flat timing at FF and 1.2 ps above it at SS; 0.89 covers both.
+set engine_views [get_lib_cells -quiet */eq_engine]
+if {[llength $engine_views]} {
+    set_timing_derate -early 0.89 -cell_delay $engine_views
+}
 
 # test controls
 # The flow leaves scan_en and test_mode free so that repair sees the shift
@@ -65,6 +76,15 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
+
+# transition limit on every pin
+# The cells' Liberty sets 320 ps, and the engine's timing view sets none on its
+# pins, so neither the flow's repairs nor sign-off saw the engines' inputs: on
+# the routed top of release 1.0, read on the flow's extraction at SS, 860 engine
+# input pins were over 304 ps, the bcast_data bus up to 497 ps and tap_coef up
+# to 1,131 ps. Each input drives a standard cell just inside the engine, whose
+# pin the limit binds in the flat design. The same limit holds for the top's ports.
+set_max_transition 320 [current_design]
 
 # port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -70,6 +70,15 @@ export HOLD_SLACK_MARGIN = 6
 # the swaps ran out at +0.5 ps, and sign-off read -0.55 ps (leshan_eq-eco-3): the
 # margin narrows the miss, and a delay cell with new wires is needed to close it.
 export ECO_HOLD_MARGIN_PS = 3
+# An endpoint that the swaps leave under that margin gets a delay cell in front
+# of its pin, routed again with the slew ECO's nets (flow/scripts/eco_size.tcl).
+# The platform bars the HB delay cells (*xp*), so the cell is the smallest
+# buffer in its slowest flavour, which the repairs use for hold as well.
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+# The slew ECO's margin: on the routed top of release 1.0 the flow's extraction
+# read the worst cell pin at SS at 319.79 ps and sign-off at 319.793 ps, so the
+# top needs only 1% (the engine keeps the default 5%).
+export ECO_SLEW_MARGIN_PCT = 1
 
 # clock tree
 # Each engine's clk pin is a sink that the tree builder balances by the

@@ -1,4 +1,4 @@
-# Slew ECO on the routed database, run after flow/scripts/eco.tcl.
+# Slew and hold ECO on the routed database, run after flow/scripts/eco.tcl.
 #
 # eco.tcl mends a slew miss only by giving the driver a faster flavour, so that
 # no wire moves. A driver that is already in the fastest flavour keeps its miss
@@ -10,8 +10,9 @@
 # ECO_REPEATER_UM (default 25) from its driver gets a repeater; any other
 # net's driver takes the next larger drive of its cell and flavour. The new and
 # larger cells are legalised with every other cell locked, and only their nets
-# are routed again: global routing incrementally, then detailed routing. With
-# no pin over, the database is written unchanged. It reads and writes
+# are routed again: global routing incrementally, then detailed routing. Hold
+# endpoints that the swaps left under their margin get a delay cell the same
+# way (below). With nothing to change, the database is written unchanged. It reads and writes
 # 5_route.odb.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -109,6 +110,7 @@ proc nets_over {pins} {
     foreach name $pins {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
+            utl::warn FLW 979 "eco size: pin $name of the slew report not found, left"
             continue
         }
         set net [get_nets -quiet -of_objects $pin]
@@ -117,7 +119,9 @@ proc nets_over {pins} {
         }
         set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
         if {[llength $drivers] == 1} {
-            dict set result [get_full_name $net] [get_full_name $drivers]
+            # keyed by the database's name, which a name that STA prints with
+            # escaped brackets would not find (the top's bus nets)
+            dict set result [[sta::sta_to_db_net $net] getName] [list $net $drivers]
         }
     }
     return $result
@@ -139,9 +143,9 @@ set repeaters {}
 set new_nets {}
 for {set pass 0} {$pass < 3 && [llength $pins]} {incr pass} {
     set done {}
-    dict for {net_name driver_name} [nets_over $pins] {
-        set net [$block findNet $net_name]
-        set driver_inst [lindex [split $driver_name /] 0]
+    dict for {net_name objects} [nets_over $pins] {
+        lassign $objects sta_net sta_driver
+        set net [sta::sta_to_db_net $sta_net]
         set driver_iterm ""
         set loads {}
         foreach iterm [$net getITerms] {
@@ -183,7 +187,7 @@ for {set pass 0} {$pass < 3 && [llength $pins]} {incr pass} {
             set buffer BUFx8_ASAP7_75t_$flavour
             set index [llength $repeaters]
             set name eco_repeater_$index
-            insert_buffer -net [get_nets $net_name] -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
+            insert_buffer -net $sta_net -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
                 -location [list $x $y] -buffer_name $name -net_name eco_repeater_net_$index
             # insert_buffer may add a number to the names given: read them back
             set name ""
@@ -206,7 +210,7 @@ for {set pass 0} {$pass < 3 && [llength $pins]} {incr pass} {
             utl::warn FLW 981 "eco size: $inst_name ($master) drives $net_name and has no larger drive"
             continue
         }
-        replace_cell [get_cells $inst_name] $other
+        replace_cell [get_cells -of_objects $sta_driver] $other
         lappend done $inst_name
         utl::info FLW 982 "eco size: $inst_name $master to $other, for $net_name"
     }
@@ -217,6 +221,93 @@ for {set pass 0} {$pass < 3 && [llength $pins]} {incr pass} {
     set pins [violators]
     utl::info FLW 983 [format "eco size pass %d: %d cells changed, %d pins over (new nets without parasitics)" \
         $pass [llength $done] [llength $pins]]
+}
+
+# Hold: eco.tcl's swaps aim at ECO_HOLD_MARGIN_PS and can run out, where the
+# stages of a path are already in the slowest flavour (leshan_eq-eco-3: the ADC
+# inputs' hold buffers, +0.5 ps in the flow and -0.55 ps at sign-off). With
+# ECO_HOLD_CELL set, an endpoint still under the margin at either corner gets
+# that cell in front of its pin, placed at the capturing cell and routed again
+# with the rest, if its setup slack spares ECO_HOLD_SETUP_PS (default 50) for
+# it. At most ECO_HOLD_MAX_CELLS (default 100) are added; an endpoint that is
+# a port, or has no setup slack to spare, is reported and left.
+set hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : ""}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN_PS)] ? $::env(ECO_HOLD_MARGIN_PS) : 0}]
+set hold_setup [expr {[info exists ::env(ECO_HOLD_SETUP_PS)] ? $::env(ECO_HOLD_SETUP_PS) : 50}]
+set hold_most [expr {[info exists ::env(ECO_HOLD_MAX_CELLS)] ? $::env(ECO_HOLD_MAX_CELLS) : 100}]
+set delay_cells {}
+if {$hold_cell ne ""} {
+    set cell [lindex [get_lib_cells */$hold_cell] 0]
+    if {$cell eq ""} {
+        utl::error FLW 991 "eco hold: no cell $hold_cell"
+    }
+    set skipped {}
+    for {set pass 0} {$pass < 3} {incr pass} {
+        # read every path before anything else asks the timer, which frees the
+        # path ends
+        set worst [sta::worst_slack -min]
+        set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max [expr {$hold_margin - 0.0001}]]
+        set under {}
+        foreach end $ends {
+            lappend under [get_property $end endpoint] [get_property $end slack]
+        }
+        utl::info FLW 992 [format "eco hold pass %d: %d endpoints under %.1f ps, hold %.2f ps" \
+            $pass [llength $ends] $hold_margin $worst]
+        set added 0
+        foreach {pin slack} $under {
+            set pin_name [get_full_name $pin]
+            if {[lsearch -exact $skipped $pin_name] >= 0} {
+                continue
+            }
+            if {[get_cells -quiet -of_objects $pin] eq ""} {
+                utl::warn FLW 993 "eco hold: $pin_name is a port, left at [format %.2f $slack] ps"
+                lappend skipped $pin_name
+                continue
+            }
+            set setup [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1]
+            set setup_slack [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] : 1e9}]
+            if {$setup_slack < $hold_setup} {
+                utl::warn FLW 994 [format "eco hold: %s has %.1f ps of setup slack, under %s: left at %.2f ps" \
+                    $pin_name $setup_slack $hold_setup $slack]
+                lappend skipped $pin_name
+                continue
+            }
+            if {[llength $delay_cells] >= $hold_most} {
+                utl::warn FLW 995 "eco hold: $hold_most delay cells added, the limit; $pin_name left"
+                lappend skipped $pin_name
+                continue
+            }
+            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set index [llength $delay_cells]
+            set net_before [get_full_name [get_nets -of_objects $pin]]
+            insert_buffer -load_pins [list $pin] -buffer_cell $cell -location [list $x $y] \
+                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+            # the names may carry a number: read the cell back from the pin's new net
+            set name ""
+            set db_pin [sta::sta_to_db_pin $pin]
+            foreach iterm [[$db_pin getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set name [[$iterm getInst] getName]
+                }
+            }
+            if {$name eq "" || [[[$block findInst $name] getMaster] getName] ne [get_property $cell name]} {
+                utl::error FLW 996 "eco hold: no delay cell found in front of $pin_name"
+            }
+            lappend delay_cells $name
+            incr added
+            utl::info FLW 997 [format "eco hold: %s at %.2f ps (setup %.1f ps) gets %s %s on %s at (%.1f, %.1f)" \
+                $pin_name $slack $setup_slack $name $hold_cell $net_before $x $y]
+        }
+        if {!$added} {
+            break
+        }
+    }
+    set resized [lsort -unique [concat $resized $delay_cells]]
+    utl::info FLW 998 [format "eco hold: %d delay cells; setup %.1f ps, hold %.2f ps (new nets without parasitics)" \
+        [llength $delay_cells] [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
 if {![llength $resized]} {
@@ -303,5 +394,5 @@ if {[llength $open]} {
 filler_placement $fill_cells
 global_connect
 check_placement
-utl::info FLW 987 [format "eco size: %d cells changed (%d repeaters), %d nets routed again" [llength $resized] [llength $repeaters] [llength $nets]]
+utl::info FLW 987 [format "eco size: %d cells changed (%d repeaters, %d delay cells), %d nets routed again" [llength $resized] [llength $repeaters] [llength $delay_cells] [llength $nets]]
 write_db $results/5_route.odb

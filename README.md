@@ -82,9 +82,11 @@ Open items (signoff/pending has each with its cause and the attempts made):
   at global route (leshan_eq-grt-5).
 - Three mutants survive that no test at the ports can catch (the bars are met).
 
-After the release, HEAD's flow differs from the release's in three ways that no whole `make signoff` has run yet:
+After the release, HEAD's flow differs from the release's in four ways that no whole `make signoff` has run yet:
 the slew ECO stage, the ECO's hold margin at the top and the top's macro-tree clusters (commit 969d592 and its
-records). With them the engine reruns from its routing, and the top from synthesis, since its configuration changed.
+records), and a delay cell, routed again by the slew ECO stage, on each top endpoint that the hold swaps leave under
+their margin. With them the engine reruns from its routing, and the top from synthesis, since its configuration
+changed.
 
 ## Hand-off views
 
