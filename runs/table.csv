@@ -94,3 +94,6 @@ eq_engine-eco-size-3,2026-12-21,969d592,eq_engine,eco,,,,,402,,,scratch with the
 eq_engine-release-1,2026-12-21,0d30b1d,eq_engine,signoff,0.015703,0,0.000524,,0,5093.5,35874,signoff run --release on eq_engine-route-6 in a clone of the release commit: SIGNOFF FAIL on electrical (the one slew pin); 28 groups pass; record passes
 leshan_eq-release-1,2026-12-21,0d30b1d,leshan_eq,signoff,0.107798,0,-0.001006,,0,2805.1,18247,signoff run --release on leshan_eq-route-4 in a clone of the release commit: SIGNOFF FAIL on slack (hold -1.0 ps at FF on 9 ADC inputs) and levels (engine OPEN); 28 groups pass; electrical and record pass
 ci-rehearsal-7,2026-12-21,969d592,leshan_eq,3_place,,,,,,,,.ci/run from a clean clone of 969d592 with no HOME beside the release runs: exit 0 in 27 minutes
+leshan_eq-probe-1a,2026-12-21,969d592,leshan_eq,probe,,,,,,,,slew of every pin on leshan_eq-eco-3's routed top (flow extraction): 912 pins over 304 ps; 860 are engine input pins (bcast_data to 497 ps; tap_coef to 1131 ps) that no limit covered; worst cell pin 319.79 ps as sign-off reads
+leshan_eq-probe-1b,2026-12-21,969d592,leshan_eq,probe,,,,,,,,engine view arc against flat timing: write_timing_model ignores derates and writes the late arc; u_engine0 acc_rd_data[15] 211.6 ps on the view and 199.2 ps flat; an early derate of 0.90 on the engine's cells reads check-flat-3's misses within 0.4 ps (FF) and 1.2 ps (SS) of flat timing
+leshan_eq-eco-hold-1,2026-12-21,4c59d9e,leshan_eq,eco,0.1078,,0.00304,,,,,delay cells of the slew ECO stage on leshan_eq-eco-3's routed top up to legalisation: 71 BUFx2 in RVT; fast hold +0.53 to +3.04 ps on the flow's extraction (new nets without parasitics); not routed or signed off
