@@ -97,3 +97,4 @@ ci-rehearsal-7,2026-12-21,969d592,leshan_eq,3_place,,,,,,,,.ci/run from a clean 
 leshan_eq-probe-1a,2026-12-21,969d592,leshan_eq,probe,,,,,,,,slew of every pin on leshan_eq-eco-3's routed top (flow extraction): 912 pins over 304 ps; 860 are engine input pins (bcast_data to 497 ps; tap_coef to 1131 ps) that no limit covered; worst cell pin 319.79 ps as sign-off reads
 leshan_eq-probe-1b,2026-12-21,969d592,leshan_eq,probe,,,,,,,,engine view arc against flat timing: write_timing_model ignores derates and writes the late arc; u_engine0 acc_rd_data[15] 211.6 ps on the view and 199.2 ps flat; an early derate of 0.90 on the engine's cells reads check-flat-3's misses within 0.4 ps (FF) and 1.2 ps (SS) of flat timing
 leshan_eq-eco-hold-1,2026-12-21,4c59d9e,leshan_eq,eco,0.1078,,0.00304,,,,,delay cells of the slew ECO stage on leshan_eq-eco-3's routed top up to legalisation: 71 BUFx2 in RVT; fast hold +0.53 to +3.04 ps on the flow's extraction (new nets without parasitics); not routed or signed off
+ci-rehearsal-8,2026-12-21,ece20e8,leshan_eq,3_place,,,,,,,,.ci/run from a clean clone of ece20e8 with no HOME under nice beside make-signoff-2: exit 0 in 28 minutes
