@@ -327,3 +327,22 @@ stands in signoff/pending or in the verdicts of those runs, and each may change 
   section.
 - Views: the Liberty views list ``VDD`` and ``VSS`` as signal inputs without arcs, not as power pins, and leave out
   the SDC's derates (see Timing models).
+
+After release 1.0
+-----------------
+
+make-signoff-2 (commit 4c59d9e) rebuilt both levels with the flow after the release, and the sign-offs that
+followed on its builds (eq_engine-signoff-7, leshan_eq-signoff-6) closed the engine's slew pin, the top's hold at FF
+and the levels check; runs/make-signoff-2.rst has the figures. Those builds are not a release, and the views and
+figures above stay release 1.0's. Two changes of the top's constraints concern integration, and a release from those
+builds will carry them:
+
+- Every pin of the top, the engines' inputs and the top's ports included, has a 320 ps transition limit. The
+  engine's Liberty view sets no limit on its pins, and on release 1.0's routed top 860 engine input pins were over
+  304 ps at SS (``tap_coef`` up to 1,131 ps, ``bcast_data`` up to 497 ps; leshan_eq-probe-1). Release 1.0's top is
+  therefore not clean against the limit that the engine's input cells hold in the flat design. A retimer that
+  places the engine alone should set the same limit on its pins.
+- The engine's timing view holds one arc a pin, the late value without derates, so an early derate of 0.95 on it
+  leaves clock-to-output about 5% long for hold. The top derates the engine's arcs early by 0.89; a retimer that
+  places the engine alone should do the same, or time hold flat.
+

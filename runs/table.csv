@@ -98,3 +98,14 @@ leshan_eq-probe-1a,2026-12-21,969d592,leshan_eq,probe,,,,,,,,slew of every pin o
 leshan_eq-probe-1b,2026-12-21,969d592,leshan_eq,probe,,,,,,,,engine view arc against flat timing: write_timing_model ignores derates and writes the late arc; u_engine0 acc_rd_data[15] 211.6 ps on the view and 199.2 ps flat; an early derate of 0.90 on the engine's cells reads check-flat-3's misses within 0.4 ps (FF) and 1.2 ps (SS) of flat timing
 leshan_eq-eco-hold-1,2026-12-21,4c59d9e,leshan_eq,eco,0.1078,,0.00304,,,,,delay cells of the slew ECO stage on leshan_eq-eco-3's routed top up to legalisation: 71 BUFx2 in RVT; fast hold +0.53 to +3.04 ps on the flow's extraction (new nets without parasitics); not routed or signed off
 ci-rehearsal-8,2026-12-21,ece20e8,leshan_eq,3_place,,,,,,,,.ci/run from a clean clone of ece20e8 with no HOME under nice beside make-signoff-2: exit 0 in 28 minutes
+eq_engine-route-7,2026-12-21,4c59d9e,eq_engine,route,0.015484,0,0.00063,0,0,5093.7,35875,make-signoff-2 from a clean clone on 12 threads: stages up to the ECO as route-6; ECO 24 swaps; slew and hold ECO: one BUFx8 repeater for place5690's 42 loads; its detailed route 402 to 0 markers in 21 min
+leshan_eq-route-5,2026-12-21,4c59d9e,leshan_eq,route,0.110780,0,0.002791,0,0,2890.5,19070,make-signoff-2 against route-7's views with the pin slew limit and the engine derate: hold buffers 2117 at the clock tree and 416 at global route; 406 buffers on 257 nets for slew at global route; detailed route 9183 to 0 markers in 30 min; ECO 8 swaps; slew and hold ECO 1 repeater and 5 delay cells (225 to 0 markers in 23 min)
+eq_engine-signoff-6,2026-12-21,4c59d9e,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,make-signoff-2: SIGNOFF FAIL on electrical only because the pending slew row had nothing under it (worst slew 301.9 ps at FF); 29 groups pass; record passes
+leshan_eq-signoff-5,2026-12-21,4c59d9e,leshan_eq,signoff,0.110780,0,0.002791,,0,2890.5,19070,make-signoff-2: SIGNOFF FAIL on slack (empty pending hold row; hold +2.79 ps at FF), levels (engine FAIL) and record (cell area 2890.5 against 2805.1); electrical passes with every pin limited (worst 313.0 ps at SS); port skew 24.1 ps; IR VDD 0.88% VSS 1.01%; 184.0 mW
+checks-5,2026-12-21,4c59d9e,leshan_eq,checks,,,,,,,,make-signoff-2: four-state PASS; scan shift of the final netlists PASS (4 engine and 37 top chains)
+power-virus-5,2026-12-21,4c59d9e,leshan_eq,power,,,,,,,,make-signoff-2: virus against workload 1.276 for the block (176.85 against 138.65 mW) and 1.214 for u_engine0 (18.03 against 14.84 mW)
+check-targets-4,2026-12-21,4c59d9e,leshan_eq,targets,,,,,,,,make-signoff-2: all 12 pass: utilization 53.5% channels 10.37 um SLVT 1.4/4.0/1.5%; virus 1.28; IR engine 0.27% top 1.01% levels 1.29%; spine 1423 of 2563 wires at x = 241 um
+check-flat-4,2026-12-21,4c59d9e,leshan_eq,flat,0.015,,-0.005,,,,,make-signoff-2: setup met in every mode; hold met at FF (+0.6 ps); at SS scan_in[32] into u_adapt far_threshold[7] SI -0.57 ps (func bist) and -5.3 ps (shift): flat takes the port budget's mean clock arrival over the engines' registers too; every engine-to-top path passes
+eq_engine-signoff-7,2026-12-21,b59cd10,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,signoff run on eq_engine-route-7 in a clone of b59cd10 (pending rows removed) with -j 4: SIGNOFF PASS; 30 groups pass
+leshan_eq-grt-6,2026-12-21,4c59d9e,leshan_eq,5_1_grt,0.0785,0,0.0053,0,,,,scratch top from synthesis to global route on 3 threads against release 1.0's engine views with the pin slew limit and the engine derate: 2173 hold buffers at CTS; 412 slew buffers on 259 nets and 377 hold buffers at GRT; no overflow; hold +20.4 ps SS +5.3 ps FF; no slew pin over; early sign-off on its placement passes
+leshan_eq-signoff-6,2026-12-21,b59cd10,leshan_eq,signoff,0.110780,0,0.002791,,0,2890.5,19070,signoff run --record on leshan_eq-route-5 in a clone of b59cd10 with -j 8 after eq_engine-signoff-7: SIGNOFF PASS; 30 groups pass; record written (not compared): 184.01 mW setup +110.8 ps hold +2.79 ps cell area 2890.5

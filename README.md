@@ -11,82 +11,82 @@ engine partition `eq_engine`, hardened once and placed eight times, and the top 
 
 ![Top level as routed: eight engines in one row over the south spine, metal layers M1 to M9](doc/leshan_eq_route.png)
 
-The picture is the top's GDS from run leshan_eq-route-4 with the engine of eq_engine-route-6, the builds of release
-1.0, drawn by scripts/gds_picture.py with the metal layers only (doc/eq_engine_route.png is the engine alone, and
+The picture is the top's GDS from run leshan_eq-route-5 with the engine of eq_engine-route-7, the builds of
+make-signoff-2, drawn by scripts/gds_picture.py with the metal layers only (doc/eq_engine_route.png is the engine alone, and
 doc/leshan_eq_place.png the placed top with its cells coloured by unit).
 
-## Status: release 1.0, not signed off
+## Status: both levels at SIGNOFF PASS on the builds of make-signoff-2; flat timing open; release 1.0 stands
 
-The design is **not signed off**: neither level reaches SIGNOFF PASS. Release 1.0 is commit 0d30b1d, whose design,
-constraints and flow are those of commit 6cdec36. Its figures come from one `make signoff` from a clean clone of
-6cdec36 (run make-signoff-1; record runs/make-signoff-1.rst), whose parts are eq_engine-route-6 and
-eq_engine-signoff-5 (the engine), leshan_eq-route-4 and leshan_eq-signoff-4 (the top), and checks-4, power-virus-4,
-check-targets-3 and check-flat-3 (the project's checks), and from `signoff run --release` at each level on the same
-builds at commit 0d30b1d (eq_engine-release-1, leshan_eq-release-1). The engine's layout is the same as
-eq_engine-route-5's (DEF, netlist and views equal byte for byte).
+The builds of make-signoff-2, one `make signoff NUM_CORES=12` from a clean clone of commit 4c59d9e (record
+runs/make-signoff-2.rst), reach **SIGNOFF PASS** at both levels in the sign-off runs that followed on them at commit
+b59cd10: eq_engine-signoff-7 (SIGNOFF PASS eq_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels) and
+leshan_eq-signoff-6 (SIGNOFF PASS leshan_eq: 30 passed; not applicable: frozen, antenna, rebuilt, record;
+run with `--record`, which writes the record in place of comparing it). The sign-offs inside make-signoff-2 itself
+(eq_engine-signoff-6, leshan_eq-signoff-5) ended SIGNOFF FAIL only on the two pending rows that had nothing left
+under them, on the top's record (its cell area grew by 3% with the buffers that the new slew limit asked for) and on
+the levels check that waits for the engine; commit b59cd10 removed the rows, and leshan_eq-signoff-6 wrote the record
+(runs/signoff.csv, committed after it). The project's own checks pass except flat timing (below). These builds are
+not a release: release 1.0 (commit 0d30b1d, doc/release_1.0.rst) is still the last one handed over, with its open
+items, and its views and doc/integration.rst keep its figures.
 
-- eq_engine-signoff-5: SIGNOFF OPEN. The one open item is a pin 0.4 ps over the slew limit at FF. Everything else
-  passes: setup +15.7 ps, hold +0.5 ps, routing, DRC, LVS, IR, gatesim 22 of 22, coverage, mutants.
-- leshan_eq-signoff-4: SIGNOFF FAIL on two items that commit 0d30b1d settles: the pending row for the top's slew,
-  which had nothing left under it (no pin is over the limit at any corner now), and the record, which still held
-  the figures of a run that had counted the engines at 0 mW. It is open on hold at FF, -1.0 ps on 9 ADC inputs, and
-  on the levels check, which waits for the engine. Setup is +107.8 ps; routing, DRC, LVS, IR, clocks, gatesim 22 of
-  22, coverage, mutants and faults pass.
-- Release runs at 0d30b1d, where nothing may stay open: eq_engine-release-1 SIGNOFF FAIL on electrical (the one
-  slew pin); leshan_eq-release-1 SIGNOFF FAIL on slack (the hold miss at FF) and levels. Each passed 28 groups, the
-  record among them.
-- The project's checks: four-state and scan shift (4 engine and 37 top chains) pass, the power virus draws 1.274
-  times the workload over the block and 1.214 times over one engine, and all 12 targets of check-targets pass.
-  Flat timing across the hierarchy now meets setup in every mode and misses hold by 0.7 ps at SS and 3.7 ps at FF
-  (check-flat-3).
+- eq_engine (eq_engine-route-7, judged by eq_engine-signoff-6 and -7): setup +15.5 ps, hold +0.63 ps, worst slew
+  301.9 ps at FF (release 1.0: 320.4 ps, one pin over; the slew ECO gave its net a repeater). Routing, DRC, LVS, IR,
+  gatesim 22 of 22, coverage and mutants pass.
+- leshan_eq (leshan_eq-route-5, judged by leshan_eq-signoff-5 and -6): setup +110.8 ps, hold +2.79 ps at FF
+  (release 1.0: -1.0 ps on 9 ADC inputs; the ECO's delay cells closed them), worst slew 313.0 ps at SS now over
+  every pin, the engines' inputs and the top's ports included. Routing, DRC, LVS, IR, clocks, gatesim 22 of 22,
+  coverage, mutants and faults pass.
+- The project's checks on the same builds: four-state and scan shift (4 engine and 37 top chains) pass; the power
+  virus draws 1.276 times the workload over the block and 1.214 times over one engine (power-virus-5); all 12
+  targets of check-targets-4 pass. Flat timing (check-flat-4) meets setup in every mode and hold at FF, and misses
+  hold at SS on one input port (below).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine setup and hold, every mode, SS/TT/FF | no negative slack | setup +15.7 ps, hold +0.5 ps | eq_engine-signoff-5 |
-| top setup and hold, every mode, SS/TT/FF | no negative slack | setup +107.8 ps; hold -1.0 ps at FF on 9 ADC inputs (-4.9 ps in all), met at SS and TT | leshan_eq-signoff-4 |
-| flat timing, both netlists and parasitics | no negative slack | setup met in every mode (func SS +16 ps); hold -0.7 ps at SS, -3.7 ps at FF (func and bist), -1.8 ps at FF (shift) | check-flat-3 |
-| engine routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | eq_engine-signoff-5 |
-| top routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | leshan_eq-signoff-4 |
-| slew | at most 320 ps | engine 1 pin at 320.4 ps at FF; top none over (worst 319.8 ps at SS) | eq_engine-signoff-5, leshan_eq-signoff-4 |
-| clocks | slew 60 ps, port skew 50 ps | top clock slew 32 ps at TT, port skew 49.7 ps at SS | leshan_eq-signoff-4 |
-| IR drop at the virus load | engine 0.6%, top 1.8%, both 2.4% | engine 0.27% (VDD), 0.26% (VSS); top 0.88% (VDD), 1.01% (VSS); both 1.28% | eq_engine-signoff-5, leshan_eq-signoff-4, check-targets-3 |
-| power at the virus load (TT) | (reported) | top 183.9 mW with each engine at 21.07 mW | leshan_eq-signoff-4 |
-| power virus against workload | at least 1.2 times | whole block 1.274, one engine 1.214 | power-virus-4 |
+| engine setup and hold, every mode, SS/TT/FF | no negative slack | setup +15.5 ps, hold +0.63 ps | eq_engine-signoff-7 |
+| top setup and hold, every mode, SS/TT/FF | no negative slack | setup +110.8 ps, hold +2.79 ps at FF (+9.9 ps at SS) | leshan_eq-signoff-6 |
+| flat timing, both netlists and parasitics | no negative slack | setup met in every mode (func SS +15 ps), hold met at FF (+0.6 ps); hold -0.57 ps at SS (func, bist) and -5.3 ps (shift) on `scan_in[32]` | check-flat-4 |
+| engine routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | eq_engine-signoff-7 |
+| top routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | leshan_eq-signoff-6 |
+| slew | at most 320 ps | engine worst 301.9 ps at FF; top worst 313.0 ps at SS, over every pin and port | eq_engine-signoff-7, leshan_eq-signoff-6 |
+| clocks | slew 60 ps, port skew 50 ps | top clock slew 30.1 ps at TT, port skew 24.1 ps at SS | leshan_eq-signoff-6 |
+| IR drop at the virus load | engine 0.6%, top 1.8%, both 2.4% | engine 0.27%; top 0.88% (VDD), 1.01% (VSS); both 1.29% | eq_engine-signoff-7, leshan_eq-signoff-6, check-targets-4 |
+| power at the virus load (TT) | (reported) | top 184.0 mW with each engine at 21.07 mW | leshan_eq-signoff-6 |
+| power virus against workload | at least 1.2 times | whole block 1.276, one engine 1.214 | power-virus-5 |
 | throughput | at least 53.125 symbols per cycle | 53.125 | bench `+test=workload`, both sign-offs |
 | testbench | every run passes | 14 of 14 (engine), 15 of 15 (top) in RTL; gate level 22 of 22 at both levels | both sign-offs |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels, after the listed exclusions | both sign-offs |
-| engine cells | planned about 32,400 at 4 taps (the requirements' 25,000 is an estimate) | 32,404 synthesized, 35,874 placed | eq_engine-signoff-5 |
-| top cells | planned about 11,000 | 12,508 synthesized (the two halves' trunk stages kept apart), 18,247 placed | leshan_eq-signoff-4 |
+| engine cells | planned about 32,400 at 4 taps (the requirements' 25,000 is an estimate) | 32,404 synthesized, 35,875 placed and routed | eq_engine-signoff-7 |
+| top cells | planned about 11,000 | 12,508 synthesized (the two halves' trunk stages kept apart), 19,070 placed and routed | leshan_eq-signoff-6 |
 | die area | engine at most 12,100 um2, top 149,000 um2 | 11,903 um2 (56.16 x 211.95 um); 147,203 um2 (542.59 x 271.30 um) | both sign-offs (goals) |
-| SLVT share | at most 25% of cells | engine 1.4%, top 4.2%, all levels 1.6% | check-targets-3 |
-| partition utilization | 54% at floorplan | 53.5% | check-targets-3 |
-| channels between engines | at most 12 um | 10.37 um | check-targets-3 |
-| spine wires at the worst cut | within the capacity of M2, M4 and M6 | 1,392 routed wires against 2,563 | check-targets-3 |
+| SLVT share | at most 25% of cells | engine 1.4%, top 4.0%, all levels 1.5% | check-targets-4 |
+| partition utilization | 54% at floorplan | 53.5% | check-targets-4 |
+| channels between engines | at most 12 um | 10.37 um | check-targets-4 |
+| spine wires at the worst cut | within the capacity of M2, M4 and M6 | 1,423 routed wires against 2,563 | check-targets-4 |
 
 Run names refer to the run table (runs/table.csv) and the records beside it.
 
 Open items (signoff/pending has each with its cause and the attempts made):
-- Engine slew: one pin, `_49814_/B`, 0.4 ps over the limit at FF. Its driver is a `BUFx6f` already in SLVT 30 to
-  75 um from its 42 loads, and the release's ECO swaps flavours only. A slew ECO with a repeater near the loads
-  and new wires (flow/scripts/eco_size.tcl) is in the flow after the release. Its trials on the engine (eq_engine-eco-size-1 to -3) placed the repeater and
-  routed it, and found a fault that the stage now guards against; the corrected stage's trial was stopped before
-  sign-off, so its effect on the pin is not known yet.
-- Top hold: -1.0 ps at FF on 9 ADC inputs, whose input budget allows no hold time, against registers clocked 380 ps
-  after the port; the ECO met them by 0.1 ps on its own extraction. A 3 ps hold margin in the ECO, in the flow after
-  the release, narrows the miss to -0.55 ps on the release's database (leshan_eq-eco-3); a delay cell with new
-  wires would close it.
-- Levels: the top's check of its engine stays open while the engine is.
-- Flat timing: hold misses of 0.7 to 3.7 ps between engines and the top's registers (see the table); the engines are
-  balanced against the top's registers on placement parasitics. Macro-tree clusters of two engines, in the flow
-  after the release, halve the engines' spread at global route (leshan_eq-grt-4); an H-tree for the engines failed
-  at global route (leshan_eq-grt-5).
-- Three mutants survive that no test at the ports can catch (the bars are met).
+- Flat timing: one input, `scan_in[32]` into `u_adapt.half[0].far_threshold[7]` (SI), misses hold at SS by 0.57 ps
+  in func and bist and 5.3 ps in shift, and the top's sign-off meets it by 9.9 ps. Its budget is set against the
+  clock's mean arrival at the registers, and flat timing takes that mean over the engines' registers too (a
+  reference register clocked 50 ps earlier at SS than the top's port registers). Every path between the engines and
+  the top's registers passes flat now, after the top's early derate on the engine's view arcs (leshan_eq-probe-1).
+- Mutants: three survive at the top that no test at the ports can catch, and three at the engine, listed from
+  make-signoff-2 and read from the RTL only; no test has been written for them yet (the bars are met).
+- The slew ECO's repeater is asked for at its loads' centre, which may lie on a macro: at the top it was legalised
+  72 um away, next to its driver (the pin met the limit anyway). The stage does not yet look for a free site near
+  the loads.
+- Release 1.0's views and integration notes do not carry these builds' figures; a release from them, with
+  `signoff run --release` at both levels and `make handoff`, is the next step. eq_engine-release-2, a `--release`
+  run on the engine of these builds, gave ENGINE_RELEASE.
 
-After the release, HEAD's flow differs from the release's in four ways that no whole `make signoff` has run yet:
-the slew ECO stage, the ECO's hold margin at the top and the top's macro-tree clusters (commit 969d592 and its
-records), and a delay cell, routed again by the slew ECO stage, on each top endpoint that the hold swaps leave under
-their margin. With them the engine reruns from its routing, and the top from synthesis, since its configuration
-changed.
+The flow of commit 4c59d9e differs from the release's in five ways, each judged by make-signoff-2: the slew and hold
+ECO stage with new wires (a repeater or a larger drive for slew, a delay cell for hold), the ECO's 3 ps hold margin
+at the top, the top's macro-tree clusters of two engines, a 320 ps transition limit on every pin of the top (the
+engines' inputs had none: 860 were over 304 ps on release 1.0's top, leshan_eq-probe-1), and an early derate of
+0.89 on the engine's arcs at the top (write_timing_model writes the late arc without derates, which hid 12 ps of
+hold from the top's analysis).
 
 ## Hand-off views
 
