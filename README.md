@@ -77,9 +77,9 @@ Open items (signoff/pending has each with its cause and the attempts made):
 - The slew ECO's repeater is asked for at its loads' centre, which may lie on a macro: at the top it was legalised
   72 um away, next to its driver (the pin met the limit anyway). The stage does not yet look for a free site near
   the loads.
-- Release 1.0's views and integration notes do not carry these builds' figures; a release from them, with
-  `signoff run --release` at both levels and `make handoff`, is the next step. eq_engine-release-2, a `--release`
-  run on the engine of these builds, gave ENGINE_RELEASE.
+- Release 1.0's views and integration notes do not carry these builds' figures; a release from them is the next
+  step. eq_engine-release-2, `signoff run --release` on the engine of these builds at b59cd10, gave SIGNOFF PASS
+  eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); leshan_eq-release-2 is below.
 
 The flow of commit 4c59d9e differs from the release's in five ways, each judged by make-signoff-2: the slew and hold
 ECO stage with new wires (a repeater or a larger drive for slew, a delay cell for hold), the ECO's 3 ps hold margin
@@ -129,7 +129,7 @@ on the placed engine and on the top placed against views of the placed engine.
 | target | what it does |
 |---|---|
 | `make engine-place`, `engine-check` | engine through placement, floorplan and scan check |
-| `make engine-finish`, `engine-abstract` | engine to GDS, with the timing ECO and the slew ECO after routing; LEF and Liberty views at SS, TT and FF, one corner a session |
+| `make engine-finish`, `engine-abstract` | engine to GDS, with the timing ECO and the slew and hold ECO after routing; LEF and Liberty views at SS, TT and FF, one corner a session |
 | `make top-finish` | top to GDS against the engine's views, with the same ECO |
 | `make top-place`, `top-check` | top through placement, floorplan check with the spine wire count |
 | `make checks` | four-state reset simulation, scan shift simulation, the power virus against the workload (whole block and one engine), flat timing, targets that sign-off does not measure |
