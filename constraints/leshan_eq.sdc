@@ -126,3 +126,15 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[36]}]
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_false_path -setup -from [get_ports scan_en]
 }
+# The flow's repairs also refer the core chains' scan inputs 50 ps earlier for
+# hold. The port budget above is set against the mean clock arrival at the
+# registers, and that mean moves with the view: over the top's own registers it
+# is 556.7 ps at SS, and in the flat design, whose mean takes the engines'
+# registers in, it is 506.5 ps (check-flat-4 of make-signoff-2), so the flat
+# design read scan_in[32] into u_adapt's SI pin 15 ps worse than the top's
+# sign-off. Sign-off keeps the budget as set above; scan_en, held constant in
+# every mode, keeps it too.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+    set_input_delay {*}$core -min -50 \
+        [get_ports [lmap i $core_chains {format {scan_in[%d]} $i}]]
+}
