@@ -110,3 +110,4 @@ eq_engine-signoff-7,2026-12-21,b59cd10,eq_engine,signoff,0.015484,0,0.00063,,0,5
 leshan_eq-grt-6,2026-12-21,4c59d9e,leshan_eq,5_1_grt,0.0785,0,0.0053,0,,,,scratch top from synthesis to global route on 3 threads against release 1.0's engine views with the pin slew limit and the engine derate: 2173 hold buffers at CTS; 412 slew buffers on 259 nets and 377 hold buffers at GRT; no overflow; hold +20.4 ps SS +5.3 ps FF; no slew pin over; early sign-off on its placement passes
 leshan_eq-signoff-6,2026-12-21,b59cd10,leshan_eq,signoff,0.110780,0,0.002791,,0,2890.5,19070,signoff run --record on leshan_eq-route-5 in a clone of b59cd10 with -j 8 after eq_engine-signoff-7: SIGNOFF PASS; 30 groups pass; record written (not compared): 184.01 mW setup +110.8 ps hold +2.79 ps cell area 2890.5
 eq_engine-release-2,2026-12-21,b59cd10,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,signoff run --release on eq_engine-route-7 in a clone of b59cd10 with -j 3: SIGNOFF PASS; 30 groups pass, record among them
+eq_engine-mutants-1,2026-12-21,39dfe92,eq_engine,mutants,,,,,,,,signoff run --only design,bench,coverage,mutants with -j 3 and the engine readout bench (+test=readout) as an extra bench: mutants 30 of 30 and 18 of 20 (was 29 of 30); survivors 95 and 97 have no legal stimulus; design 14/14 bench 14/14 coverage 4/4

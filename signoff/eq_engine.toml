@@ -28,6 +28,12 @@ sdc = ["constraints/eq_engine.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# readout at the engine's own ports, which the top's bench cannot see
+[[extra_bench]]
+top = "eq_engine_tb"
+files = ["tb/eq_model_pkg.sv", "tb/eq_sram_fault_pkg.sv", "tb/eq_engine_tb.sv"]
+plusargs = ["+test=readout"]
+
 # port budgets of the partition: inputs arrive 0.02 to 0.55 ns after the clock,
 # since each leaves a register of the top, and outputs 0 to 0.70 ns
 [[timing.port]]

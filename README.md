@@ -72,8 +72,9 @@ Open items (signoff/pending has each with its cause and the attempts made):
   clock's mean arrival at the registers, and flat timing takes that mean over the engines' registers too (a
   reference register clocked 50 ps earlier at SS than the top's port registers). Every path between the engines and
   the top's registers passes flat now, after the top's early derate on the engine's view arcs (leshan_eq-probe-1).
-- Mutants: three survive at the top that no test at the ports can catch, and three at the engine, listed from
-  make-signoff-2 and read from the RTL only; no test has been written for them yet (the bars are met).
+- Mutants: three survive at the top that no test at the ports can catch, and two at the engine that no input
+  sequence allowed by the interface reference makes visible (eq_engine-mutants-1). The engine's third survivor of
+  make-signoff-2 is now caught by the engine's own readout bench. The bars are met.
 - The slew ECO's repeater is asked for at its loads' centre, which may lie on a macro: at the top it was legalised
   72 um away, next to its driver (the pin met the limit anyway). The stage does not yet look for a free site near
   the loads.
@@ -149,7 +150,7 @@ Verilator, Icarus Verilog and KLayout, all as installed. `build/` is a link to a
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; `eq_pkg` holds the sizes |
-| tb/ | reference model, top testbench, SRAM model |
+| tb/ | reference model, top testbench, the engine's readout testbench, SRAM model |
 | constraints/ | SDC of each level, by clock and interface, for the modes func, shift and bist |
 | flow/ | ORFS configuration and hooks: floorplan, pins, macros, power grid, scan, clock tree, repair |
 | signoff/ | sign-off configuration of each level, the locked limits, pending items |
