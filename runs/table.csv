@@ -111,3 +111,4 @@ leshan_eq-grt-6,2026-12-21,4c59d9e,leshan_eq,5_1_grt,0.0785,0,0.0053,0,,,,scratc
 leshan_eq-signoff-6,2026-12-21,b59cd10,leshan_eq,signoff,0.110780,0,0.002791,,0,2890.5,19070,signoff run --record on leshan_eq-route-5 in a clone of b59cd10 with -j 8 after eq_engine-signoff-7: SIGNOFF PASS; 30 groups pass; record written (not compared): 184.01 mW setup +110.8 ps hold +2.79 ps cell area 2890.5
 eq_engine-release-2,2026-12-21,b59cd10,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,signoff run --release on eq_engine-route-7 in a clone of b59cd10 with -j 3: SIGNOFF PASS; 30 groups pass, record among them
 eq_engine-mutants-1,2026-12-21,39dfe92,eq_engine,mutants,,,,,,,,signoff run --only design,bench,coverage,mutants with -j 3 and the engine readout bench (+test=readout) as an extra bench: mutants 30 of 30 and 18 of 20 (was 29 of 30); survivors 95 and 97 have no legal stimulus; design 14/14 bench 14/14 coverage 4/4
+ci-rehearsal-9,2026-12-21,7924160,leshan_eq,3_place,,,,,,,,.ci/run from a clean clone of 7924160 with an empty HOME under nice beside make-signoff-3: exit 0 in 37 minutes; lock, design, bench, coverage and mutants pass at both levels; early sign-offs PARTIAL as expected
