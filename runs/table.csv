@@ -33,7 +33,7 @@ leshan_eq-early-1,2026-12-20,none,leshan_eq,2_floorplan,,,,,,,,stand-in engine v
 leshan_eq-early-2,2026-12-20,none,leshan_eq,4_cts,0.0014,0,0.0146,,,,,engines and 9 clock gates on the macro tree balanced by the view's max tree delay; engine registers 20-63 ps before the top's at slow; before repair -0.305 setup and -0.0785 hold; 2237 hold buffers; hold is the fast corner's
 leshan_eq-early-2,2026-12-20,none,leshan_eq,5_1_grt,-0.0045,-0.0089,0.0150,0,,,,no overflow with the stock adjustment 0.25 (M4 23.2% M6 23.9%); two scan_en endpoints left at 1 ns; 32 more hold buffers
 leshan_eq-early-2,2026-12-20,none,leshan_eq,5_2_route,,,,,10184,,,detailed route to M7; 10184 violations after the first iteration (35 min; 1713 eolKeepOut and 981 shorts on M2); still running
-ci-rehearsal-2,2026-12-20,5a4f6d9,eq_engine,3_place,0.0001,0,,,,4344,32277,make ci from a clean clone passed in 43 minutes (exit 0); function and mutants at both levels, engine floorplan check, early sign-off partial at both levels
+ci-rehearsal-2,2026-12-20,5a4f6d9,eq_engine,3_place,0.0001,0,,,,4344,32277,"make ci from a clean clone passed in 43 minutes (exit 0); function and mutants at both levels, engine floorplan check, early sign-off partial at both levels"
 ci-rehearsal-2,2026-12-20,5a4f6d9,leshan_eq,3_place,0.1216,0,-0.0016,,,1995,15870,global placement finished at iteration 371 without routability inflation; views of the placed engine; floorplan check passes (2.0000:1; worst spine cut 1495 of 1533); hold before the tree
 eq_engine-route-2,2026-12-20,5a4f6d9+runs/eq_engine-route-2.patch,eq_engine,4_cts,0.0068,0,0.0041,,,,36182,tap pins up the west edge (y 24-29.5 um); broadcast pins from x 4 um; 20 ps minimum input delay; hold margin 6 ps; soft 70% screen over the south-west corner; 2806 hold buffers against 6338
 eq_engine-route-2,2026-12-20,5a4f6d9+runs/eq_engine-route-2.patch,eq_engine,5_1_grt,-0.0189,-0.523,0.0055,0,,,36387,global routing converged with no overflow after 3 extra rounds; the setup misses are scan_en to the tap bank's SE pins (timed only in the flow); with scan_en held at 0 WNS +3.7 ps on SRAM wd_in
@@ -73,7 +73,7 @@ spine-count-1,2026-12-20,c2de2ee,leshan_eq,spine,,,,,,,,the spine's capacity ove
 power-virus-2,2026-12-20,e1e1841,leshan_eq,power,,,,,,,,virus with adaptation ring reads and block tags: whole block 1.295 and one engine 1.217 against the workload on the route-2 and route-3 databases
 power-virus-3,2026-12-20,b7b30b5,leshan_eq,power,,,,,,,,virus on the route-5 and route-3 databases with signoff's parasitics: whole block 1.275 (176.6 against 138.5 mW); u_engine0 1.214
 leshan_eq-signoff-3,2026-12-20,6864dbe,leshan_eq,signoff,0.085593,0,-0.001239,,0,2817,18362,whole signoff --record beside the engine's: FAIL on slack (hold -1.2 ps one path) levels and two empty pending rows (ir drc); electrical open (12 slew pins at SS); routing lvs drc clocks gatesim pass; engines counted at 0 mW
-leshan_eq-ir-3,2026-12-20,6864dbe,leshan_eq,signoff,,,,,,,,signoff --only power,ir after the engine's report: 183.9 mW; IR VDD 0.88% VSS 1.02% against 1.8% (PASS)
+leshan_eq-ir-3,2026-12-20,6864dbe,leshan_eq,signoff,,,,,,,,"signoff --only power,ir after the engine's report: 183.9 mW; IR VDD 0.88% VSS 1.02% against 1.8% (PASS)"
 check-targets-2,2026-12-20,6864dbe,leshan_eq,targets,,,,,,,,all 13 pass: utilization 53.5% channels 10.37 um SLVT 1.4/4.2/1.6%; virus 1.27; IR top 1.02% levels 1.29%; spine 1415 of 2563
 checks-3,2026-12-20,6864dbe,leshan_eq,checks,,,,,,,,four-state PASS; scan shift of the final netlists PASS (4 engine and 37 top chains)
 ci-rehearsal-6,2026-12-20,cbbcca8,leshan_eq,3_place,,,,,,,,make ci with coverage from a clean clone on an idle machine: exit 0 in 26 minutes
@@ -101,7 +101,7 @@ ci-rehearsal-8,2026-12-21,ece20e8,leshan_eq,3_place,,,,,,,,.ci/run from a clean 
 eq_engine-route-7,2026-12-21,4c59d9e,eq_engine,route,0.015484,0,0.00063,0,0,5093.7,35875,make-signoff-2 from a clean clone on 12 threads: stages up to the ECO as route-6; ECO 24 swaps; slew and hold ECO: one BUFx8 repeater for place5690's 42 loads; its detailed route 402 to 0 markers in 21 min
 leshan_eq-route-5,2026-12-21,4c59d9e,leshan_eq,route,0.110780,0,0.002791,0,0,2890.5,19070,make-signoff-2 against route-7's views with the pin slew limit and the engine derate: hold buffers 2117 at the clock tree and 416 at global route; 406 buffers on 257 nets for slew at global route; detailed route 9183 to 0 markers in 30 min; ECO 8 swaps; slew and hold ECO 1 repeater and 5 delay cells (225 to 0 markers in 23 min)
 eq_engine-signoff-6,2026-12-21,4c59d9e,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,make-signoff-2: SIGNOFF FAIL on electrical only because the pending slew row had nothing under it (worst slew 301.9 ps at FF); 29 groups pass; record passes
-leshan_eq-signoff-5,2026-12-21,4c59d9e,leshan_eq,signoff,0.110780,0,0.002791,,0,2890.5,19070,make-signoff-2: SIGNOFF FAIL on slack (empty pending hold row; hold +2.79 ps at FF), levels (engine FAIL) and record (cell area 2890.5 against 2805.1); electrical passes with every pin limited (worst 313.0 ps at SS); port skew 24.1 ps; IR VDD 0.88% VSS 1.01%; 184.0 mW
+leshan_eq-signoff-5,2026-12-21,4c59d9e,leshan_eq,signoff,0.110780,0,0.002791,,0,2890.5,19070,"make-signoff-2: SIGNOFF FAIL on slack (empty pending hold row; hold +2.79 ps at FF), levels (engine FAIL) and record (cell area 2890.5 against 2805.1); electrical passes with every pin limited (worst 313.0 ps at SS); port skew 24.1 ps; IR VDD 0.88% VSS 1.01%; 184.0 mW"
 checks-5,2026-12-21,4c59d9e,leshan_eq,checks,,,,,,,,make-signoff-2: four-state PASS; scan shift of the final netlists PASS (4 engine and 37 top chains)
 power-virus-5,2026-12-21,4c59d9e,leshan_eq,power,,,,,,,,make-signoff-2: virus against workload 1.276 for the block (176.85 against 138.65 mW) and 1.214 for u_engine0 (18.03 against 14.84 mW)
 check-targets-4,2026-12-21,4c59d9e,leshan_eq,targets,,,,,,,,make-signoff-2: all 12 pass: utilization 53.5% channels 10.37 um SLVT 1.4/4.0/1.5%; virus 1.28; IR engine 0.27% top 1.01% levels 1.29%; spine 1423 of 2563 wires at x = 241 um
@@ -109,6 +109,10 @@ check-flat-4,2026-12-21,4c59d9e,leshan_eq,flat,0.015,,-0.005,,,,,make-signoff-2:
 eq_engine-signoff-7,2026-12-21,b59cd10,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,signoff run on eq_engine-route-7 in a clone of b59cd10 (pending rows removed) with -j 4: SIGNOFF PASS; 30 groups pass
 leshan_eq-grt-6,2026-12-21,4c59d9e,leshan_eq,5_1_grt,0.0785,0,0.0053,0,,,,scratch top from synthesis to global route on 3 threads against release 1.0's engine views with the pin slew limit and the engine derate: 2173 hold buffers at CTS; 412 slew buffers on 259 nets and 377 hold buffers at GRT; no overflow; hold +20.4 ps SS +5.3 ps FF; no slew pin over; early sign-off on its placement passes
 leshan_eq-signoff-6,2026-12-21,b59cd10,leshan_eq,signoff,0.110780,0,0.002791,,0,2890.5,19070,signoff run --record on leshan_eq-route-5 in a clone of b59cd10 with -j 8 after eq_engine-signoff-7: SIGNOFF PASS; 30 groups pass; record written (not compared): 184.01 mW setup +110.8 ps hold +2.79 ps cell area 2890.5
-eq_engine-release-2,2026-12-21,b59cd10,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,signoff run --release on eq_engine-route-7 in a clone of b59cd10 with -j 3: SIGNOFF PASS; 30 groups pass, record among them
-eq_engine-mutants-1,2026-12-21,39dfe92,eq_engine,mutants,,,,,,,,signoff run --only design,bench,coverage,mutants with -j 3 and the engine readout bench (+test=readout) as an extra bench: mutants 30 of 30 and 18 of 20 (was 29 of 30); survivors 95 and 97 have no legal stimulus; design 14/14 bench 14/14 coverage 4/4
-ci-rehearsal-9,2026-12-21,7924160,leshan_eq,3_place,,,,,,,,.ci/run from a clean clone of 7924160 with an empty HOME under nice beside make-signoff-3: exit 0 in 37 minutes; lock, design, bench, coverage and mutants pass at both levels; early sign-offs PARTIAL as expected
+eq_engine-release-2,2026-12-21,b59cd10,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,"signoff run --release on eq_engine-route-7 in a clone of b59cd10 with -j 3: SIGNOFF PASS; 30 groups pass, record among them"
+eq_engine-mutants-1,2026-12-21,39dfe92,eq_engine,mutants,,,,,,,,"signoff run --only design,bench,coverage,mutants with -j 3 and the engine readout bench (+test=readout) as an extra bench: mutants 30 of 30 and 18 of 20 (was 29 of 30); survivors 95 and 97 have no legal stimulus; design 14/14 bench 14/14 coverage 4/4"
+ci-rehearsal-9,2026-12-21,7924160,leshan_eq,3_place,,,,,,,,".ci/run from a clean clone of 7924160 with an empty HOME under nice beside make-signoff-3: exit 0 in 37 minutes; lock, design, bench, coverage and mutants pass at both levels; early sign-offs PARTIAL as expected"
+eq_engine-route-8,2026-12-21,7924160,eq_engine,route,0.015484,0,0.00063,0,0,5093.7,35875,make-signoff-3 from a clean clone on 12 threads: route-7's figures at every stage (deterministic); detailed route 100 min beside ci-rehearsal-9 (14032 to 0 markers); slew ECO one BUFx8 repeater as route-7
+eq_engine-release-3,2026-12-21,0ab40eb,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,signoff run --release on eq_engine-route-8 in a clone of 0ab40eb with -j 3: SIGNOFF PASS; 30 groups pass; figures as eq_engine-signoff-7
+leshan_eq-route-6,2026-12-21,7924160,leshan_eq,route,0.1106,0,-0.0061,0,,,,make-signoff-3: 2124 hold buffers at CTS; 448 slew buffers on 279 nets and 432 hold buffers at GRT; detailed route 9497 to 0 markers in 57 min; swap ECO 3 (fast hold -6.1 ps on two scan-input SI pins at the flow's earlier reference); slew and hold ECO 1 repeater and 14 delay cells; its detailed route stopped on ERROR DRT-1231 (u_adapt.sum_selected[26] SE has no access point): no final database
+checks-6,2026-12-21,7924160,leshan_eq,checks,,,,,,,,make-signoff-3 after its stop: four-state PASS; scan shift of the engine's final netlist PASS (4 chains); the top's scan shift and the other checks need the top's final database and did not run

@@ -15,7 +15,16 @@ The picture is the top's GDS from run leshan_eq-route-5 with the engine of eq_en
 make-signoff-2, drawn by scripts/gds_picture.py with the metal layers only (doc/eq_engine_route.png is the engine alone, and
 doc/leshan_eq_place.png the placed top with its cells coloured by unit).
 
-## Status: both levels at SIGNOFF PASS on the builds of make-signoff-2; flat timing open; release 1.0 stands
+## Status: both levels at SIGNOFF PASS on the builds of make-signoff-2; flat timing open; make-signoff-3 stopped in the top's ECO; release 1.0 stands
+
+make-signoff-3, the latest `make signoff NUM_CORES=12` from a clean clone (commit 7924160, record
+runs/make-signoff-3.rst), built the engine (eq_engine-route-8, the figures of route-7 at every stage) and stopped
+in the top's slew and hold ECO: the detailed route of its 28 changed nets ended on `ERROR DRT-1231` (no access point
+for the SE pin of `u_adapt.sum_selected[26]`, a flop that the stage did not touch; the cause is not found). So no
+sign-off inside that run and no check but four-state and the engine's scan shift (both PASS, checks-6) ran on its
+builds. The engine's build was judged at the release bars in eq_engine-release-3 (commit 0ab40eb): **SIGNOFF PASS
+eq_engine** (30 passed; not applicable: frozen, antenna, rebuilt, levels). The figures below stay make-signoff-2's,
+the last run in which both levels were built and judged.
 
 The builds of make-signoff-2, one `make signoff NUM_CORES=12` from a clean clone of commit 4c59d9e (record
 runs/make-signoff-2.rst), reach **SIGNOFF PASS** at both levels in the sign-off runs that followed on them at commit
@@ -67,6 +76,14 @@ items, and its views and doc/integration.rst keep its figures.
 Run names refer to the run table (runs/table.csv) and the records beside it.
 
 Open items (signoff/pending has each with its cause and the attempts made):
+- The top's slew and hold ECO stage can stop in its detailed route (make-signoff-3: `ERROR DRT-1231` on a pin of a
+  flop that the stage did not move), which leaves the top without a final database. The stage needs to catch the
+  router's failure and the cause found, before the next `make signoff`.
+- CI's time: ci-rehearsal-9 (commit 7924160) took 37 minutes under `nice` beside make-signoff-3's routing, against
+  28 minutes for ci-rehearsal-8 beside make-signoff-2; neither was measured on an idle machine, so whether CI stays
+  within the issue's 30 minutes there is not known.
+- The attempt on the flat timing miss (the flow refers the core chains' scan inputs 50 ps earlier for hold, commit
+  39dfe92) has not been judged: make-signoff-3 stopped before the top's final database.
 - Flat timing: one input, `scan_in[32]` into `u_adapt.half[0].far_threshold[7]` (SI), misses hold at SS by 0.57 ps
   in func and bist and 5.3 ps in shift, and the top's sign-off meets it by 9.9 ps. Its budget is set against the
   clock's mean arrival at the registers, and flat timing takes that mean over the engines' registers too (a
@@ -77,10 +94,12 @@ Open items (signoff/pending has each with its cause and the attempts made):
   make-signoff-2 is now caught by the engine's own readout bench. The bars are met.
 - The slew ECO's repeater is asked for at its loads' centre, which may lie on a macro: at the top it was legalised
   72 um away, next to its driver (the pin met the limit anyway). The stage does not yet look for a free site near
-  the loads.
+  the loads; in make-signoff-3 a delay cell of the same stage, asked for inside u_engine0, was legalised 108 um
+  away in the spine.
 - Release 1.0's views and integration notes do not carry these builds' figures; a release from them is the next
   step. eq_engine-release-2, `signoff run --release` on the engine of these builds at b59cd10, gave SIGNOFF PASS
-  eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); leshan_eq-release-2 is below.
+  eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels), as did eq_engine-release-3 on the
+  engine of make-signoff-3; no release run of the top has been made on these builds.
 
 The flow of commit 4c59d9e differs from the release's in five ways, each judged by make-signoff-2: the slew and hold
 ECO stage with new wires (a repeater or a larger drive for slew, a delay cell for hold), the ECO's 3 ps hold margin
