@@ -62,6 +62,15 @@ What was read, and what was not
   lies within 3 um of it (the nearest delay cells are eco_hold_011756 and eco_hold_1211768, near (233.6, 12.4)),
   and the stage locks every other cell, so legalisation did not move the flop or its neighbours. The stage's own
   change therefore does not explain why the router found no access point for that pin; the cause is not found.
+- leshan_eq-probe-2: ``pin_access`` of the detailed router (M2 to M7, 12 threads, 2 minutes) on that same database
+  reports no standard-cell pin without an access point, of the 59,329 that it counts::
+
+      #stdCellPinNoAp        = 0
+      #stdCellPinCnt         = 59329
+      #macroNoAp             = 0
+
+  So the pin had access before the stage, and lost it within the stage's run (after its placement changes or
+  inside the router's iterations); the stage's database after legalisation was not kept, so it was not probed.
 - Two of the stage's cells were asked for on a macro and legalised far from the request: the repeater again 72 um
   south of its loads' centre (as in make-signoff-2), and the delay cell for ``u_engine0/scan_in[0]`` 108 um south,
   from inside u_engine0 to the spine. This is the weakness of the stage listed since make-signoff-2 (it does not

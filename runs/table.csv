@@ -116,3 +116,4 @@ eq_engine-route-8,2026-12-21,7924160,eq_engine,route,0.015484,0,0.00063,0,0,5093
 eq_engine-release-3,2026-12-21,0ab40eb,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,signoff run --release on eq_engine-route-8 in a clone of 0ab40eb with -j 3: SIGNOFF PASS; 30 groups pass; figures as eq_engine-signoff-7
 leshan_eq-route-6,2026-12-21,7924160,leshan_eq,route,0.1106,0,-0.0061,0,,,,make-signoff-3: 2124 hold buffers at CTS; 448 slew buffers on 279 nets and 432 hold buffers at GRT; detailed route 9497 to 0 markers in 57 min; swap ECO 3 (fast hold -6.1 ps on two scan-input SI pins at the flow's earlier reference); slew and hold ECO 1 repeater and 14 delay cells; its detailed route stopped on ERROR DRT-1231 (u_adapt.sum_selected[26] SE has no access point): no final database
 checks-6,2026-12-21,7924160,leshan_eq,checks,,,,,,,,make-signoff-3 after its stop: four-state PASS; scan shift of the engine's final netlist PASS (4 chains); the top's scan shift and the other checks need the top's final database and did not run
+leshan_eq-probe-2,2026-12-21,16e7750,leshan_eq,probe,,,,,,,,"pin_access (M2 to M7, 12 threads) on make-signoff-3's swap ECO database (5_route.odb before the slew and hold ECO): 0 standard-cell pins without an access point of 59329; the DRT-1231 pin had access before the stage"

@@ -20,7 +20,7 @@ doc/leshan_eq_place.png the placed top with its cells coloured by unit).
 make-signoff-3, the latest `make signoff NUM_CORES=12` from a clean clone (commit 7924160, record
 runs/make-signoff-3.rst), built the engine (eq_engine-route-8, the figures of route-7 at every stage) and stopped
 in the top's slew and hold ECO: the detailed route of its 28 changed nets ended on `ERROR DRT-1231` (no access point
-for the SE pin of `u_adapt.sum_selected[26]`, a flop that the stage did not touch; the cause is not found). So no
+for the SE pin of `u_adapt.sum_selected[26]`, a flop that the stage did not touch; the cause is not found, though the router's pin access on the database before the stage found no pin without one, leshan_eq-probe-2). So no
 sign-off inside that run and no check but four-state and the engine's scan shift (both PASS, checks-6) ran on its
 builds. The engine's build was judged at the release bars in eq_engine-release-3 (commit 0ab40eb): **SIGNOFF PASS
 eq_engine** (30 passed; not applicable: frozen, antenna, rebuilt, levels). The figures below stay make-signoff-2's,
