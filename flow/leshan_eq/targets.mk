@@ -50,7 +50,13 @@ $(TOP_STAMPS)/route: FORCE
 # routing, then the timing ECO on the routed database (flow/scripts/eco.tcl)
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-route)
-	$(call ECO,$(TOP_CONFIG),$(TOP_WORK))
+	$(call ECO,$(TOP_CONFIG),$(TOP_WORK),leshan_eq)
+
+# the ECO stages alone, from the routed database that do-route left
+# (5_3_fillcell.odb), when only they changed; make's dates are not touched
+.PHONY: top-eco
+top-eco:
+	$(call ECO,$(TOP_CONFIG),$(TOP_WORK),leshan_eq)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-finish)

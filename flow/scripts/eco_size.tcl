@@ -126,9 +126,60 @@ proc nets_over {pins} {
     }
     return $result
 }
+# where a pin is: its own shapes, not its cell's centre, which for a pin on an
+# engine lies far inside the macro (make-signoff-2 and -3 asked for a repeater
+# at (216.7, 128.9) and (213.1, 128.9) um, inside an engine, for three loads on
+# its edge, and the legaliser put it 72 um away)
 proc location {iterm} {
-    set box [[$iterm getInst] getBBox]
+    set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A requested point inside a macro moves to the nearest point outside it and its
+# halo (the rows that the floorplan cut around it), so that the legaliser finds
+# sites beside the request instead of rows far away. Points in DBU.
+proc outside_macros {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo_x [expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? round($::env(MACRO_ROWS_HALO_X) * $dbu) : 0}]
+    set halo_y [expr {[info exists ::env(MACRO_ROWS_HALO_Y)] ? round($::env(MACRO_ROWS_HALO_Y) * $dbu) : 0}]
+    # one site row and a little more past the halo
+    set step [expr {2 * $dbu}]
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] - $halo_x}]
+            set x1 [expr {[$box xMax] + $halo_x}]
+            set y0 [expr {[$box yMin] - $halo_y}]
+            set y1 [expr {[$box yMax] + $halo_y}]
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+                continue
+            }
+            set die [$block getCoreArea]
+            set best ""
+            foreach {cx cy} [list [expr {$x0 - $step}] $y [expr {$x1 + $step}] $y $x [expr {$y0 - $step}] $x [expr {$y1 + $step}]] {
+                if {$cx < [$die xMin] || $cx > [$die xMax] || $cy < [$die yMin] || $cy > [$die yMax]} {
+                    continue
+                }
+                set d [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$best eq "" || $d < [lindex $best 0]} {
+                    set best [list $d $cx $cy]
+                }
+            }
+            if {$best ne ""} {
+                lassign $best d x y
+                set moved 1
+            }
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    return [list $x $y]
 }
 
 # A net whose loads lie far from its driver gets a repeater on the way: a wire
@@ -177,8 +228,9 @@ for {set pass 0} {$pass < 3 && [llength $pins]} {incr pass} {
         set master [[$inst getMaster] getName]
         if {$span > $distance && [lsearch -exact $repeaters $inst_name] < 0} {
             set share [expr {[llength $loads] > 1 ? 1.0 : 0.5}]
-            set x [expr {($dx + ($cx - $dx) * $share) / double($dbu)}]
-            set y [expr {($dy + ($cy - $dy) * $share) / double($dbu)}]
+            lassign [outside_macros [expr {round($dx + ($cx - $dx) * $share)}] [expr {round($dy + ($cy - $dy) * $share)}]] x y
+            set x [expr {$x / double($dbu)}]
+            set y [expr {$y / double($dbu)}]
             set flavour ""
             regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour
             if {$flavour eq ""} {
@@ -278,9 +330,12 @@ if {$hold_cell ne ""} {
                 lappend skipped $pin_name
                 continue
             }
-            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            # at the pin: for an engine's pin, the edge of the macro, not its centre
+            # (make-signoff-3 asked at (38.4, 165.1) um for u_engine0/scan_in[0],
+            # and the legaliser put the cell 108 um away)
+            lassign [outside_macros {*}[location [sta::sta_to_db_pin $pin]]] x y
+            set x [expr {$x / double($dbu)}]
+            set y [expr {$y / double($dbu)}]
             set index [llength $delay_cells]
             set net_before [get_full_name [get_nets -of_objects $pin]]
             insert_buffer -load_pins [list $pin] -buffer_cell $cell -location [list $x $y] \
@@ -342,9 +397,19 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+# a cell that the legaliser put far from its request is named: its wires are
+# then longer than the request assumed
+set far_um [expr {[info exists ::env(ECO_FAR_UM)] ? $::env(ECO_FAR_UM) : 15}]
 foreach name $resized {
     set inst [$block findInst $name]
-    utl::info FLW 985 "eco size: $name [[$inst getMaster] getName] from [dict get $before $name] to [$inst getLocation]"
+    lassign [dict get $before $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    utl::info FLW 985 [format "eco size: %s %s from %s to %s, %.1f um" $name [[$inst getMaster] getName] \
+        [dict get $before $name] [$inst getLocation] $moved]
+    if {$moved > $far_um} {
+        utl::warn FLW 978 [format "eco size: %s legalised %.1f um from its request, over %s um" $name $moved $far_um]
+    }
 }
 check_placement
 
@@ -356,6 +421,42 @@ foreach name $resized {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
+        if {[lsearch -exact $nets [$net getName]] < 0} {
+            lappend nets [$net getName]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+}
+# A second attempt, after the detailed router stopped on ERROR DRT-1231 (no
+# access point for a pin in one of its search-and-repair boxes), names those
+# pins in 5_5_eco_reroute_pins.txt (the Makefile writes it from the first
+# attempt's log); their nets are routed again too. The router raises it where
+# an existing wire meets the pin's shape inside a box whose edge leaves every
+# access point of that pin outside: make-signoff-3's SE pin of
+# u_adapt.sum_selected[26] (an SDFHx1 whose SE pin has an M2 bar 1.0 um long)
+# had its only access point at x = 239.55 um and the wire of net8623 at its
+# other end, and the third iteration's box edge fell at x = 240.54 um. A net
+# routed again from its guide meets the pin at an access point.
+set reroute_file $results/5_5_eco_reroute_pins.txt
+if {[file exists $reroute_file]} {
+    set channel [open $reroute_file]
+    set reroute_pins [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach pin_name $reroute_pins {
+        set cut [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+        if {$cut < 0 || $inst eq "NULL"} {
+            utl::error FLW 977 "eco size: pin $pin_name of $reroute_file not found"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 977 "eco size: pin $pin_name of $reroute_file not found"
+        }
+        set net [$iterm getNet]
+        utl::info FLW 976 "eco size: [$net getName] of $pin_name is routed again"
         if {[lsearch -exact $nets [$net getName]] < 0} {
             lappend nets [$net getName]
             set wire [$net getWire]
