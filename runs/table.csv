@@ -117,3 +117,8 @@ eq_engine-release-3,2026-12-21,0ab40eb,eq_engine,signoff,0.015484,0,0.00063,,0,5
 leshan_eq-route-6,2026-12-21,7924160,leshan_eq,route,0.1106,0,-0.0061,0,,,,make-signoff-3: 2124 hold buffers at CTS; 448 slew buffers on 279 nets and 432 hold buffers at GRT; detailed route 9497 to 0 markers in 57 min; swap ECO 3 (fast hold -6.1 ps on two scan-input SI pins at the flow's earlier reference); slew and hold ECO 1 repeater and 14 delay cells; its detailed route stopped on ERROR DRT-1231 (u_adapt.sum_selected[26] SE has no access point): no final database
 checks-6,2026-12-21,7924160,leshan_eq,checks,,,,,,,,make-signoff-3 after its stop: four-state PASS; scan shift of the engine's final netlist PASS (4 chains); the top's scan shift and the other checks need the top's final database and did not run
 leshan_eq-probe-2,2026-12-21,16e7750,leshan_eq,probe,,,,,,,,"pin_access (M2 to M7, 12 threads) on make-signoff-3's swap ECO database (5_route.odb before the slew and hold ECO): 0 standard-cell pins without an access point of 59329; the DRT-1231 pin had access before the stage"
+leshan_eq-probe-3,2026-12-21,009d1a5,leshan_eq,probe,,,,,,,,"make-signoff-3's slew and hold ECO rerun on its swap ECO database with the legalised database written: the DRT-1231 pin (SE of u_adapt.sum_selected[26], SDFHx1, M2 bar x 239.539 to 240.557 um) has its preferred access point at x 239.553 um, and net8623's M2 wire meets the bar at x 240.540 um, a line of the router's 0.57 um grid; a box with its edge there holds the wire's end and no access point, and the router stops; record runs/leshan_eq-probe-3.rst"
+leshan_eq-eco-4,2026-12-21,009d1a5,leshan_eq,eco,0.1106,0,,0,0,,,"make top-eco on make-signoff-3's routed top (engine eq_engine-route-8), 6 threads: swap ECO as make-signoff-3; slew and hold ECO asks at the pins (u_engine0/scan_in[0]'s delay cell legalised 0.0 um from its request, was 108 um; the repeater 19.7 um, was 72 um); first route stopped on DRT-1231 at the same pin (216, 114 markers), the second attempt with net8623 routed again reached 0 markers (247, 115, 119, 0); 16 cells, 29 nets; then the finish stage"
+leshan_eq-signoff-7,2026-12-21,009d1a5,leshan_eq,signoff,0.11092,0,0.002551,,0,2899.6,19144,"signoff run -j 6 on leshan_eq-eco-4 with eq_engine-release-3 as the engine's report: SIGNOFF PASS leshan_eq (31 passed; not applicable: frozen, antenna, rebuilt); hold +22.2 ps at SS; 184.0 mW; IR 1.01%; clock slew 31.4 ps; port skew 27.5 ps; levels and record pass"
+checks-7,2026-12-21,009d1a5,leshan_eq,checks,,,,,,,,"on leshan_eq-eco-4 and eq_engine-route-8: check-scan PASS (4 engine and 37 top chains shift), check-fourstate PASS; power-activity and check-targets not run this session"
+check-flat-5,2026-12-21,009d1a5,leshan_eq,flat,0.015,,-0.00165,,,,,"check-flat on leshan_eq-signoff-7's and eq_engine-release-3's parasitics: func SS PASS (setup +15 ps, hold +15 ps), func FF PASS (hold +1 ps), shift SS PASS (hold +16 ps), bist SS PASS (hold +15 ps); shift FF FAIL: hold -1.65 ps adc_data[369], -1.53 ps adc_data[380], -0.42 ps adc_data[362] into u_dist.in_data, referred to u_engine4/u_ffe.equalized[62] at 312.2 ps against 366.5 ps at the capturing register; scan_in[32] passes; excerpt runs/check-flat-5.txt"

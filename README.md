@@ -15,16 +15,39 @@ The picture is the top's GDS from run leshan_eq-route-5 with the engine of eq_en
 make-signoff-2, drawn by scripts/gds_picture.py with the metal layers only (doc/eq_engine_route.png is the engine alone, and
 doc/leshan_eq_place.png the placed top with its cells coloured by unit).
 
-## Status: both levels at SIGNOFF PASS on the builds of make-signoff-2; flat timing open; make-signoff-3 stopped in the top's ECO; release 1.0 stands
+## Status: both levels at SIGNOFF PASS (make-signoff-2's builds, and the top again in leshan_eq-signoff-7); flat timing open; make-signoff-4 under way; release 1.0 stands
 
-make-signoff-3, the latest `make signoff NUM_CORES=12` from a clean clone (commit 7924160, record
-runs/make-signoff-3.rst), built the engine (eq_engine-route-8, the figures of route-7 at every stage) and stopped
-in the top's slew and hold ECO: the detailed route of its 28 changed nets ended on `ERROR DRT-1231` (no access point
-for the SE pin of `u_adapt.sum_selected[26]`, a flop that the stage did not touch; the cause is not found, though the router's pin access on the database before the stage found no pin without one, leshan_eq-probe-2). So no
-sign-off inside that run and no check but four-state and the engine's scan shift (both PASS, checks-6) ran on its
-builds. The engine's build was judged at the release bars in eq_engine-release-3 (commit 0ab40eb): **SIGNOFF PASS
-eq_engine** (30 passed; not applicable: frozen, antenna, rebuilt, levels). The figures below stay make-signoff-2's,
-the last run in which both levels were built and judged.
+Commit 009d1a5 mends the top's slew and hold ECO, at which make-signoff-3 stopped. The cause (leshan_eq-probe-3,
+runs/leshan_eq-probe-3.rst): the detailed router stops with `ERROR DRT-1231` where one of its boxes holds the end
+of an existing wire on a pin but none of that pin's access points; net8623's wire meets the SE pin's M2 bar of
+`u_adapt.sum_selected[26]` at x = 240.540 um, a line of the router's grid, and the pin's access point lies 1 um
+to its left. The ECO's route reaches the iteration whose boxes split that pin because its first two iterations
+leave some 100 to 250 markers (why a clean route gives those is not found). The stage now runs once more from the
+swap ECO's database when its route stops on DRT-1231, with the nets of the named pins routed again, and asks for
+its cells at the pins' own places, outside the macros.
+
+- leshan_eq-eco-4 (runs/leshan_eq-eco-4.rst): make-signoff-3's top (a clean clone of 7924160, with the engine of
+  eq_engine-route-8) through the ECO stages of 009d1a5 and its finish stage. The first attempt stopped on the same
+  pin; the second, with net8623 routed again, ended at 0 markers (247, 115, 119, 0). The delay cell for
+  `u_engine0/scan_in[0]` now stands at its pin (legalised 0.0 um from its request, 108 um before); the repeater
+  19.7 um (72 um).
+- leshan_eq-signoff-7 on that top, with eq_engine-release-3 as the engine's report: **SIGNOFF PASS leshan_eq**
+  (31 passed; not applicable: frozen, antenna, rebuilt; levels and record pass): setup +110.9 ps, hold +2.55 ps at
+  FF (+22.2 ps at SS), 184.0 mW, IR 1.01%, clock slew 31.4 ps, port skew 27.5 ps, 19,144 cells, 2,899.6 um2.
+  checks-7: scan shift (4 engine and 37 top chains) and four-state pass; power-activity and check-targets did not
+  run on it.
+- check-flat-5 judges the flat timing attempt of 39dfe92: `scan_in[32]` now meets hold flat (func SS +15 ps,
+  shift SS +16 ps), and func SS/FF, shift SS and bist SS pass; shift at FF misses hold on three ADC inputs
+  (`adc_data[369]` -1.65 ps, `adc_data[380]` -1.53 ps, `adc_data[362]` -0.42 ps, runs/check-flat-5.txt), by the
+  same cause as before: flat timing refers the ports to an engine register clocked 54 ps before the capturing
+  one. Bist at FF had not finished when this was written.
+- This top is not a clean build of one commit (its engine and route come from 7924160's flow). make-signoff-4, a
+  clean clone of 009d1a5 with NUM_CORES=8, was started at 20:09 UTC: its engine built to views (its ECO route
+  passed without a stop), and its top was in detailed routing when this was written; it does not finish within
+  this session, so it has no figures here.
+
+The table below keeps make-signoff-2's figures (commit 4c59d9e, judged at b59cd10), the last run in which both
+levels were built from one commit and judged.
 
 The builds of make-signoff-2, one `make signoff NUM_CORES=12` from a clean clone of commit 4c59d9e (record
 runs/make-signoff-2.rst), reach **SIGNOFF PASS** at both levels in the sign-off runs that followed on them at commit
@@ -76,26 +99,27 @@ items, and its views and doc/integration.rst keep its figures.
 Run names refer to the run table (runs/table.csv) and the records beside it.
 
 Open items (signoff/pending has each with its cause and the attempts made):
-- The top's slew and hold ECO stage can stop in its detailed route (make-signoff-3: `ERROR DRT-1231` on a pin of a
-  flop that the stage did not move), which leaves the top without a final database. The stage needs to catch the
-  router's failure and the cause found, before the next `make signoff`.
+- The slew and hold ECO's detailed route stops on `ERROR DRT-1231` where a wire of the main route meets a pin away
+  from its access points at a box edge (leshan_eq-probe-3); the stage now tries once more with those nets routed
+  again (leshan_eq-eco-4: passed). A second stop on another pin would still end the build: how many pins are
+  exposed is not counted (a first count over pins with M2 bars found 2,875 whose wire and preferred access point
+  lie on two sides of a grid line, an upper bound), and why the ECO's first iterations leave some 200 markers on a
+  clean route is not found.
 - CI's time: ci-rehearsal-9 (commit 7924160) took 37 minutes under `nice` beside make-signoff-3's routing, against
   28 minutes for ci-rehearsal-8 beside make-signoff-2; neither was measured on an idle machine, so whether CI stays
   within the issue's 30 minutes there is not known.
-- The attempt on the flat timing miss (the flow refers the core chains' scan inputs 50 ps earlier for hold, commit
-  39dfe92) has not been judged: make-signoff-3 stopped before the top's final database.
-- Flat timing: one input, `scan_in[32]` into `u_adapt.half[0].far_threshold[7]` (SI), misses hold at SS by 0.57 ps
-  in func and bist and 5.3 ps in shift, and the top's sign-off meets it by 9.9 ps. Its budget is set against the
-  clock's mean arrival at the registers, and flat timing takes that mean over the engines' registers too (a
-  reference register clocked 50 ps earlier at SS than the top's port registers). Every path between the engines and
-  the top's registers passes flat now, after the top's early derate on the engine's view arcs (leshan_eq-probe-1).
+- Flat timing (check-flat-5, on leshan_eq-signoff-7's top): three ADC inputs miss hold at FF in shift by up to
+  1.65 ps, which the top's sign-off meets. Their budget is set against the clock's mean arrival at the registers,
+  and flat timing takes that mean over the engines' registers too (a reference register clocked 54 ps earlier at
+  FF than the capturing one). The attempt of 39dfe92 moved the core chains' scan inputs only, and closed
+  `scan_in[32]` (-0.57 ps at SS in check-flat-4); the ADC inputs are not covered by it. Every path between the
+  engines and the top's registers passes flat, after the top's early derate on the engine's view arcs
+  (leshan_eq-probe-1).
 - Mutants: three survive at the top that no test at the ports can catch, and two at the engine that no input
   sequence allowed by the interface reference makes visible (eq_engine-mutants-1). The engine's third survivor of
   make-signoff-2 is now caught by the engine's own readout bench. The bars are met.
-- The slew ECO's repeater is asked for at its loads' centre, which may lie on a macro: at the top it was legalised
-  72 um away, next to its driver (the pin met the limit anyway). The stage does not yet look for a free site near
-  the loads; in make-signoff-3 a delay cell of the same stage, asked for inside u_engine0, was legalised 108 um
-  away in the spine.
+- The slew ECO's repeater at the top is still legalised 19.7 um from its request (leshan_eq-eco-4; the request
+  now lies outside the engine and its halo, where no row is free nearer); the stage warns of it.
 - Release 1.0's views and integration notes do not carry these builds' figures; a release from them is the next
   step. eq_engine-release-2, `signoff run --release` on the engine of these builds at b59cd10, gave SIGNOFF PASS
   eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels), as did eq_engine-release-3 on the
