@@ -75,6 +75,7 @@ eq_engine-release-3 as the parasitics (check-flat-5)::
     flat shift SS: setup 0.251 ns, hold 0.016 ns PASS
     flat shift FF: setup 0.577 ns, hold -0.002 ns FAIL
     flat bist SS: setup 0.015 ns, hold 0.015 ns PASS
+    flat bist FF: setup 0.307 ns, hold 0.001 ns PASS
 
 The shift FF miss is three ADC inputs into u_dist.in_data (-1.65, -1.53, -0.42 ps), runs/check-flat-5.txt.
 power-activity and check-targets were not run on these builds.
@@ -83,5 +84,5 @@ What this build is not
 ----------------------
 
 It is not a clean build of one commit: the engine and the top up to its ECO come from 7924160's flow, whose
-eco_size.tcl placed the engine's repeater 0.6 um from where 009d1a5's does (make-signoff-4's engine log), and the
+eco_size.tcl placed the engine's repeater 1.1 um from where 009d1a5's does (make-signoff-4's engine log), and the
 top's ECO and finish from 009d1a5's. make-signoff-4, a clean clone of 009d1a5, was started for that.

@@ -121,4 +121,5 @@ leshan_eq-probe-3,2026-12-21,009d1a5,leshan_eq,probe,,,,,,,,"make-signoff-3's sl
 leshan_eq-eco-4,2026-12-21,009d1a5,leshan_eq,eco,0.1106,0,,0,0,,,"make top-eco on make-signoff-3's routed top (engine eq_engine-route-8), 6 threads: swap ECO as make-signoff-3; slew and hold ECO asks at the pins (u_engine0/scan_in[0]'s delay cell legalised 0.0 um from its request, was 108 um; the repeater 19.7 um, was 72 um); first route stopped on DRT-1231 at the same pin (216, 114 markers), the second attempt with net8623 routed again reached 0 markers (247, 115, 119, 0); 16 cells, 29 nets; then the finish stage"
 leshan_eq-signoff-7,2026-12-21,009d1a5,leshan_eq,signoff,0.11092,0,0.002551,,0,2899.6,19144,"signoff run -j 6 on leshan_eq-eco-4 with eq_engine-release-3 as the engine's report: SIGNOFF PASS leshan_eq (31 passed; not applicable: frozen, antenna, rebuilt); hold +22.2 ps at SS; 184.0 mW; IR 1.01%; clock slew 31.4 ps; port skew 27.5 ps; levels and record pass"
 checks-7,2026-12-21,009d1a5,leshan_eq,checks,,,,,,,,"on leshan_eq-eco-4 and eq_engine-route-8: check-scan PASS (4 engine and 37 top chains shift), check-fourstate PASS; power-activity and check-targets not run this session"
-check-flat-5,2026-12-21,009d1a5,leshan_eq,flat,0.015,,-0.00165,,,,,"check-flat on leshan_eq-signoff-7's and eq_engine-release-3's parasitics: func SS PASS (setup +15 ps, hold +15 ps), func FF PASS (hold +1 ps), shift SS PASS (hold +16 ps), bist SS PASS (hold +15 ps); shift FF FAIL: hold -1.65 ps adc_data[369], -1.53 ps adc_data[380], -0.42 ps adc_data[362] into u_dist.in_data, referred to u_engine4/u_ffe.equalized[62] at 312.2 ps against 366.5 ps at the capturing register; scan_in[32] passes; excerpt runs/check-flat-5.txt"
+check-flat-5,2026-12-21,009d1a5,leshan_eq,flat,0.015,,-0.00165,,,,,"check-flat on leshan_eq-signoff-7's and eq_engine-release-3's parasitics: func SS PASS (setup +15 ps, hold +15 ps), func FF PASS (hold +1 ps), shift SS PASS (hold +16 ps), bist SS PASS (hold +15 ps), bist FF PASS (hold +1 ps); shift FF FAIL: hold -1.65 ps adc_data[369], -1.53 ps adc_data[380], -0.42 ps adc_data[362] into u_dist.in_data, referred to u_engine4/u_ffe.equalized[62] at 312.2 ps against 366.5 ps at the capturing register; scan_in[32] passes; excerpt runs/check-flat-5.txt"
+make-signoff-4,2026-12-21,009d1a5,both,make signoff,,,,,,,,"clean clone of 009d1a5, NUM_CORES=8, started 20:09 UTC: engine built to views (its slew and hold ECO route passed at the first attempt: 398, 344, 344, 2, 0 markers); the top was in detailed routing at 00:40 UTC and the run does not end within the session; no figures; record runs/make-signoff-4.rst"

@@ -37,10 +37,10 @@ its cells at the pins' own places, outside the macros.
   checks-7: scan shift (4 engine and 37 top chains) and four-state pass; power-activity and check-targets did not
   run on it.
 - check-flat-5 judges the flat timing attempt of 39dfe92: `scan_in[32]` now meets hold flat (func SS +15 ps,
-  shift SS +16 ps), and func SS/FF, shift SS and bist SS pass; shift at FF misses hold on three ADC inputs
+  shift SS +16 ps), and func SS/FF, shift SS and bist SS/FF pass; shift at FF misses hold on three ADC inputs
   (`adc_data[369]` -1.65 ps, `adc_data[380]` -1.53 ps, `adc_data[362]` -0.42 ps, runs/check-flat-5.txt), by the
   same cause as before: flat timing refers the ports to an engine register clocked 54 ps before the capturing
-  one. Bist at FF had not finished when this was written.
+  one. Bist at FF passes (hold +1 ps).
 - This top is not a clean build of one commit (its engine and route come from 7924160's flow). make-signoff-4, a
   clean clone of 009d1a5 with NUM_CORES=8, was started at 20:09 UTC: its engine built to views (its ECO route
   passed without a stop), and its top was in detailed routing when this was written; it does not finish within
