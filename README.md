@@ -175,6 +175,7 @@ on the placed engine and on the top placed against views of the placed engine.
 | `make engine-place`, `engine-check` | engine through placement, floorplan and scan check |
 | `make engine-finish`, `engine-abstract` | engine to GDS, with the timing ECO and the slew and hold ECO after routing; LEF and Liberty views at SS, TT and FF, one corner a session |
 | `make top-finish` | top to GDS against the engine's views, with the same ECO |
+| `make top-eco` | the top's three ECO stages alone, from its routed database (5_3_fillcell.odb), when only they changed; the slew and hold ECO runs once more if the router stops on DRT-1231 |
 | `make top-place`, `top-check` | top through placement, floorplan check with the spine wire count |
 | `make checks` | four-state reset simulation, scan shift simulation, the power virus against the workload (whole block and one engine), flat timing, targets that sign-off does not measure |
 | `make handoff` | the hand-off views of both levels (see above) |
