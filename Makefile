@@ -76,20 +76,27 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/cts
 # routing, then the timing ECO on the routed database (flow/scripts/eco.tcl), then
 # the slew and hold ECO for what a swap cannot mend (flow/scripts/eco_size.tcl).
 # Where the slew and hold ECO's detailed routing stops on ERROR DRT-1231 (a pin
-# without an access point in one of the router's boxes), the stage runs once
-# more from the same database with the nets of the pins named there routed
-# again (see eco_size.tcl); a second stop ends the build.
+# without an access point in one of the router's boxes), the stage runs again
+# from the same database with the nets of the pins named there routed again
+# (see eco_size.tcl), at most twice, each time with the pins of every stop so far;
+# a third stop, or a stop on another error, ends the build. make-signoff-4's top
+# and leshan_eq-route-7's each stopped once, on different pins.
 ECO_LOGS = $(2)/logs/asap7/$(3)/base
 ECO_RESULTS = $(2)/results/asap7/$(3)/base
+ECO_SIZE = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_size.tcl RUN_LOG_NAME_STEM=$(4))
+# $(call ECO_RETRY,CONFIG,WORK,DESIGN,STOPPED_LOG_STEM,NEW_LOG_STEM)
+ECO_RETRY = grep -q '^\[ERROR DRT-1231\]' $(ECO_LOGS)/$(4).log && \
+      sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ECO_LOGS)/$(4).log \
+          >>$(ECO_RESULTS)/5_5_eco_reroute_pins.txt && \
+      cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb && \
+      $(call ECO_SIZE,$(1),$(2),$(3),$(5))
 ECO = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract) && \
       $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco) && \
-      rm -f $(ECO_RESULTS)/5_5_eco_reroute_pins.txt $(ECO_LOGS)/5_5_eco_size_retry.log && \
+      rm -f $(ECO_RESULTS)/5_5_eco_reroute_pins.txt $(ECO_LOGS)/5_5_eco_size_retry.log $(ECO_LOGS)/5_5_eco_size_retry2.log && \
       cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_eco.odb && \
-      { $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_size.tcl RUN_LOG_NAME_STEM=5_5_eco_size) || \
-        { sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ECO_LOGS)/5_5_eco_size.log \
-              >$(ECO_RESULTS)/5_5_eco_reroute_pins.txt && test -s $(ECO_RESULTS)/5_5_eco_reroute_pins.txt && \
-          cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb && \
-          $(call orfs,$(1),$(2),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_size.tcl RUN_LOG_NAME_STEM=5_5_eco_size_retry); }; }
+      { $(call ECO_SIZE,$(1),$(2),$(3),5_5_eco_size) || \
+        { $(call ECO_RETRY,$(1),$(2),$(3),5_5_eco_size,5_5_eco_size_retry) || \
+          { $(call ECO_RETRY,$(1),$(2),$(3),5_5_eco_size_retry,5_5_eco_size_retry2); }; }; }
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_STAMPS)/route
 	$(call orfs,$(ENGINE_CONFIG),$(ENGINE_WORK),do-route)
