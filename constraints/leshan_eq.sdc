@@ -138,12 +138,3 @@ if {[info exists ::env(FLOW_SCAN_FREE)]} {
     set_input_delay {*}$core -min -50 \
         [get_ports [lmap i $core_chains {format {scan_in[%d]} $i}]]
 }
-# The ADC inputs likewise get 10 ps more hold in the flow. Flat timing refers
-# them to the flat design's mean clock arrival, which at FF lies 4.7 ps before
-# the top's (adc_data[369] into u_dist's input register: +3.05 ps in the top's
-# sign-off in shift, -1.65 ps flat, check-flat-5 on leshan_eq-signoff-7), and
-# the ECO's 3 ps margin does not cover that; 10 ps covers it with 5 ps for the
-# tree's change from one build to the next. Sign-off keeps the budget.
-if {[info exists ::env(FLOW_SCAN_FREE)]} {
-    set_input_delay {*}$core -min -10 [get_ports {adc_valid adc_data[*]}]
-}
