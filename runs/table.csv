@@ -122,4 +122,14 @@ leshan_eq-eco-4,2026-12-21,009d1a5,leshan_eq,eco,0.1106,0,,0,0,,,"make top-eco o
 leshan_eq-signoff-7,2026-12-21,009d1a5,leshan_eq,signoff,0.11092,0,0.002551,,0,2899.6,19144,"signoff run -j 6 on leshan_eq-eco-4 with eq_engine-release-3 as the engine's report: SIGNOFF PASS leshan_eq (31 passed; not applicable: frozen, antenna, rebuilt); hold +22.2 ps at SS; 184.0 mW; IR 1.01%; clock slew 31.4 ps; port skew 27.5 ps; levels and record pass"
 checks-7,2026-12-21,009d1a5,leshan_eq,checks,,,,,,,,"on leshan_eq-eco-4 and eq_engine-route-8: check-scan PASS (4 engine and 37 top chains shift), check-fourstate PASS; power-activity and check-targets not run this session"
 check-flat-5,2026-12-21,009d1a5,leshan_eq,flat,0.015,,-0.00165,,,,,"check-flat on leshan_eq-signoff-7's and eq_engine-release-3's parasitics: func SS PASS (setup +15 ps, hold +15 ps), func FF PASS (hold +1 ps), shift SS PASS (hold +16 ps), bist SS PASS (hold +15 ps), bist FF PASS (hold +1 ps); shift FF FAIL: hold -1.65 ps adc_data[369], -1.53 ps adc_data[380], -0.42 ps adc_data[362] into u_dist.in_data, referred to u_engine4/u_ffe.equalized[62] at 312.2 ps against 366.5 ps at the capturing register; scan_in[32] passes; excerpt runs/check-flat-5.txt"
-make-signoff-4,2026-12-21,009d1a5,both,make signoff,,,,,,,,"clean clone of 009d1a5, NUM_CORES=8, started 20:09 UTC: engine built to views (its slew and hold ECO route passed at the first attempt: 398, 344, 344, 2, 0 markers); the top was in detailed routing at 00:40 UTC and the run does not end within the session; no figures; record runs/make-signoff-4.rst"
+make-signoff-4,2026-12-21,009d1a5,both,make signoff,,,,,,,,"clean clone of 009d1a5; started 20:09 UTC at NUM_CORES=8, cut by the session's end in the top's detailed route, started again at 01:08 UTC 2026-12-22 at NUM_CORES=12 in the same clone (stamps kept the engine to views and the top to its clock tree); SIGNOFF PASS eq_engine (eq_engine-signoff-8), SIGNOFF FAIL leshan_eq on its record only (leshan_eq-signoff-8); checks-8 pass; its check-flat was stopped by a pkill meant for another run and ran again as check-flat-6 (all pass); record runs/make-signoff-4.rst"
+eq_engine-signoff-8,2026-12-22,009d1a5,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,"inside make-signoff-4, -j 12: SIGNOFF PASS eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); worst slew 301.9 ps at FF; IR 0.27%; 21.07 mW; the figures of eq_engine-route-7"
+leshan_eq-signoff-8,2026-12-22,009d1a5,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"inside make-signoff-4, -j 12: SIGNOFF FAIL leshan_eq (30 passed; failed: record: cell_area_um2 2960.1 against 2890.5, setup_slack_ns 0.0705 against 0.1108); hold +16.1 ps at SS; worst slew 316.2 ps at SS; clock slew 27.5 ps at TT; port skew 8.3 ps; IR 0.88% VDD, 0.97% VSS; 184.1 mW; worst setup u_adapt.sum_selected[0] to field_sum[6].value[29] with 153 ps of clock skew against it; top's route: DRT 9269 ... 0 in 60 min, ECO 57 delay cells, first ECO route stopped on DRT-1231 (u_dist.half[1].near_data[365] D), second passed (259, 140, 139, 0)"
+checks-8,2026-12-22,009d1a5,both,checks,,,,,,,,"inside make-signoff-4 on its builds: check-fourstate PASS, check-scan PASS (4 engine and 37 top chains), power-activity PASS (power-virus-6), check-targets PASS (check-targets-5); check-flat stopped (see check-flat-6)"
+power-virus-6,2026-12-22,009d1a5,both,power,,,,,,,,"power-activity on make-signoff-4's builds: virus 176.99 mW against workload 138.78 mW over the block, ratio 1.275; one engine 18.03 mW against 14.84 mW, ratio 1.214 (at least 1.2)"
+check-targets-5,2026-12-22,009d1a5,both,targets,,,,,,,,"on make-signoff-4's sign-offs: 13 of 13 pass; utilization 53.5%; channel 10.37 um; SLVT engine 1.4%, top 3.9%, all levels 1.5%; virus 1.28; IR engine 0.27%, top 0.97%, both 1.24%; spine 1,397 wires at x = 241 um against 2,563"
+check-flat-6,2026-12-22,009d1a5,leshan_eq,flat,0.015,,0.001,,,,,"the six sessions of make check-flat by the same command lines on make-signoff-4's sign-off folders (2 threads each, two at a time): func, shift and bist PASS at SS and FF; setup +15 ps (func SS), hold +1 ps at FF, +15 ps at SS; probe at shift FF: ADC inputs worst u_dist.in_data[379] +0.61 ps"
+leshan_eq-route-7,2026-12-22,773ba38,leshan_eq,route,0.0712,0,,0,,,,"third flat-timing attempt: ADC inputs 10 ps more hold in the flow; clean clone with a copy of make-signoff-4's engine build, make top-finish NUM_CORES=6; hold buffers 3,275 at CTS and 554 after global route (make-signoff-4: 2,922 and 412); DRT 9644 ... 0 in 105 min; ECO 88 delay cells, first route stopped on DRT-1231 (u_dist.half[0].near_credit[0] SE), second passed (441, 158, 155, 2, 0); reverted in 4b61938; record runs/leshan_eq-route-7.rst"
+leshan_eq-signoff-9,2026-12-22,a8059c8,leshan_eq,signoff,,,,,,,,"signoff run -j 6 on leshan_eq-route-7 with make-signoff-4's engine report: 25 checks passed (slack, electrical, routing, lvs, ir, gatesim among them), stopped before DRC, mutants, faults, levels, goals and record ended to free the cores after the attempt was reverted; no verdict"
+check-flat-7,2026-12-22,a8059c8,leshan_eq,flat,0.015,,-0.0028,,,,,"check_flat.tcl on leshan_eq-route-7 (top parasitics of leshan_eq-signoff-9, engine's from signoff --only parasitics): SS PASS in func, shift, bist (hold +15 to +20 ps); FF FAIL in all three modes on one endpoint, u_dist.half[1].far_data[202] to u_engine6/u_in_buf.beat_data[202] at -2.80 ps (top sign-off +3.09 ps); ADC inputs worst +9.77 ps"
+leshan_eq-record-2,2026-12-22,009d1a5,leshan_eq,record,0.070543,,0.002366,,,2960.1,19963,"signoff run --only placement,slack --record on make-signoff-4's top: runs/signoff.csv takes its cell area and slacks"
