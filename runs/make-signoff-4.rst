@@ -93,4 +93,7 @@ What was read, and what was not
 - Read: both sign-off logs and report.json, the top's worst setup path (func SS), the top's route and ECO logs,
   the checks' output in the run's log.
 - Not read: the DRC windows one by one; the engine's logs beyond its ECO (its figures repeat route-7's).
-- Not made: a ``--record`` run, a release run.
+- Not made in the run: a ``--record`` run (leshan_eq-record-2 followed it), a release run.
+
+Report excerpts (the top's worst setup path, its global route congestion, both levels' IR drop) are in
+runs/make-signoff-4-excerpts.txt; the layout pictures and per-rail IR maps of this run are in doc/ and doc/ir/

@@ -11,9 +11,10 @@ engine partition `eq_engine`, hardened once and placed eight times, and the top 
 
 ![Top level as routed: eight engines in one row over the south spine, metal layers M1 to M9](doc/leshan_eq_route.png)
 
-The picture is the top's GDS from run leshan_eq-route-5 with the engine of eq_engine-route-7, the builds of
-make-signoff-2, drawn by scripts/gds_picture.py with the metal layers only (doc/eq_engine_route.png is the engine alone, and
-doc/leshan_eq_place.png the placed top with its cells coloured by unit).
+The picture is the top's GDS from make-signoff-4 (the top judged by leshan_eq-signoff-8, with the engine of
+eq_engine-signoff-8), drawn by scripts/gds_picture.py with the metal layers only (doc/eq_engine_route.png is the
+engine alone, and doc/leshan_eq_place.png the placed top with its cells coloured by unit); `make pictures` made all
+three from that run. doc/ir/*_signoff-8.png are its per-rail IR maps at the virus load (check-targets-5).
 
 ## Status: make-signoff-4 (a clean checkout of 009d1a5) passes every check but the top's record; flat timing passes on it; release 1.0 stands
 
