@@ -13,16 +13,16 @@ eq_engine,synth_cells,32404
 eq_engine,timed_endpoints,32115
 eq_engine,wire_length_um,243285
 leshan_eq,bench_symbols_per_cycle,53.125
-leshan_eq,cell_area_um2,2890.49
+leshan_eq,cell_area_um2,2960.15
 leshan_eq,core_area_um2,146500
 leshan_eq,die_area_um2,147203
 leshan_eq,excepted_endpoints,834
 leshan_eq,exceptions,9
-leshan_eq,hold_slack_ns,0.002791
+leshan_eq,hold_slack_ns,0.002366
 leshan_eq,max_delays_ns,1
 leshan_eq,period_ns,1
 leshan_eq,power_mw,184.014
-leshan_eq,setup_slack_ns,0.110777
+leshan_eq,setup_slack_ns,0.070543
 leshan_eq,synth_cells,12508
 leshan_eq,timed_endpoints,37555
 leshan_eq,wire_length_um,566786
