@@ -133,3 +133,4 @@ leshan_eq-route-7,2026-12-22,773ba38,leshan_eq,route,0.0712,0,,0,,,,"third flat-
 leshan_eq-signoff-9,2026-12-22,a8059c8,leshan_eq,signoff,,,,,,,,"signoff run -j 6 on leshan_eq-route-7 with make-signoff-4's engine report: 25 checks passed (slack, electrical, routing, lvs, ir, gatesim among them), stopped before DRC, mutants, faults, levels, goals and record ended to free the cores after the attempt was reverted; no verdict"
 check-flat-7,2026-12-22,a8059c8,leshan_eq,flat,0.015,,-0.0028,,,,,"check_flat.tcl on leshan_eq-route-7 (top parasitics of leshan_eq-signoff-9, engine's from signoff --only parasitics): SS PASS in func, shift, bist (hold +15 to +20 ps); FF FAIL in all three modes on one endpoint, u_dist.half[1].far_data[202] to u_engine6/u_in_buf.beat_data[202] at -2.80 ps (top sign-off +3.09 ps); ADC inputs worst +9.77 ps"
 leshan_eq-record-2,2026-12-22,009d1a5,leshan_eq,record,0.070543,,0.002366,,,2960.1,19963,"signoff run --only placement,slack --record on make-signoff-4's top: runs/signoff.csv takes its cell area and slacks"
+leshan_eq-signoff-10,2026-12-22,63bd391,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"signoff run -j 12 at 63bd391 (renewed record) on make-signoff-4's top with eq_engine-signoff-8 as the engine's report: SIGNOFF PASS leshan_eq (31 passed; not applicable: frozen, antenna, rebuilt); record 16 of 16; levels, goals, faults, DRC (3307 s) pass; figures as leshan_eq-signoff-8"

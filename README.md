@@ -16,7 +16,7 @@ eq_engine-signoff-8), drawn by scripts/gds_picture.py with the metal layers only
 engine alone, and doc/leshan_eq_place.png the placed top with its cells coloured by unit); `make pictures` made all
 three from that run. doc/ir/*_signoff-8.png are its per-rail IR maps at the virus load (check-targets-5).
 
-## Status: make-signoff-4 (a clean checkout of 009d1a5) passes every check but the top's record; flat timing passes on it; release 1.0 stands
+## Status: make-signoff-4's builds (a clean checkout of 009d1a5) at SIGNOFF PASS on both levels, the top after its record was renewed; every project check passes on them; release 1.0 stands
 
 make-signoff-4 (runs/make-signoff-4.rst) is one `make signoff` from a clean clone of commit 009d1a5. It was cut by
 the end of a session while the top was in detailed routing and started again in the same clone, where the stamps
@@ -29,8 +29,9 @@ kept every stage that had ended; the engine's route ran at 8 threads and the top
   outside the record's 2%. Both moved with changes since the record was written: the hold repairs for the scan
   inputs (39dfe92) and the ECO's delay cells add 2.4% of cell area, and the new clock tree puts 153 ps of skew on
   an adder path inside u_adapt. leshan_eq-record-2 then renewed the record's placement and slack figures from
-  this build (`signoff run --only placement,slack --record`, runs/signoff.csv); no whole sign-off of the top has
-  been run against the renewed record.
+  this build (`signoff run --only placement,slack --record`, runs/signoff.csv), and leshan_eq-signoff-10, a whole
+  sign-off of the same top at commit 63bd391, gave **SIGNOFF PASS leshan_eq** (31 passed; not applicable: frozen,
+  antenna, rebuilt; record 16 of 16), with the same figures.
 - The project's checks on the same builds all pass: check-fourstate, check-scan (4 engine and 37 top chains),
   power-activity (virus against workload: block 1.275, one engine 1.214), check-targets (13 of 13), and flat
   timing in all six sessions (check-flat-6; run again by the same command lines after the run's own check-flat
@@ -78,9 +79,9 @@ retry (a8059c8, not yet run in a build), in records and documents, and in the re
 Run names refer to the run table (runs/table.csv) and the records beside it.
 
 Open items (signoff/pending has the mutant survivors with their causes):
-- The top's record: make-signoff-4's top failed only its record (cell area +2.4%, setup +70.5 ps against
-  +110.8 ps); leshan_eq-record-2 renewed those figures from it, and no whole sign-off of the top has run against
-  the renewed record. The next `make signoff` from a clean checkout of HEAD is that run.
+- One `make signoff` whose own verdicts are SIGNOFF PASS at both levels has not yet been run: make-signoff-4's
+  top failed its stale record inside the run and passed in leshan_eq-signoff-10 after the record was renewed. The
+  next `make signoff` from a clean checkout of HEAD is that run.
 - Flat timing passes on make-signoff-4 with hold margins of about 1 ps at FF, and those margins move by a few
   picoseconds between builds of the same flow: the ADC inputs were at -1.65 ps on make-signoff-3's top
   (check-flat-5) and +0.6 ps here; an engine input, `u_engine6` `bcast_data[202]`, was at -2.8 ps on
