@@ -134,3 +134,6 @@ leshan_eq-signoff-9,2026-12-22,a8059c8,leshan_eq,signoff,,,,,,,,"signoff run -j 
 check-flat-7,2026-12-22,a8059c8,leshan_eq,flat,0.015,,-0.0028,,,,,"check_flat.tcl on leshan_eq-route-7 (top parasitics of leshan_eq-signoff-9, engine's from signoff --only parasitics): SS PASS in func, shift, bist (hold +15 to +20 ps); FF FAIL in all three modes on one endpoint, u_dist.half[1].far_data[202] to u_engine6/u_in_buf.beat_data[202] at -2.80 ps (top sign-off +3.09 ps); ADC inputs worst +9.77 ps"
 leshan_eq-record-2,2026-12-22,009d1a5,leshan_eq,record,0.070543,,0.002366,,,2960.1,19963,"signoff run --only placement,slack --record on make-signoff-4's top: runs/signoff.csv takes its cell area and slacks"
 leshan_eq-signoff-10,2026-12-22,63bd391,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"signoff run -j 12 at 63bd391 (renewed record) on make-signoff-4's top with eq_engine-signoff-8 as the engine's report: SIGNOFF PASS leshan_eq (31 passed; not applicable: frozen, antenna, rebuilt); record 16 of 16; levels, goals, faults, DRC (3307 s) pass; figures as leshan_eq-signoff-8"
+eq_engine-route-9,2026-12-22,25fad31,eq_engine,route,0.0157,0,0.0005,0,,,32404,"make-signoff-5 from a clean clone on 12 threads: route-7's figures at every stage (DRT 14032 ... 0 in 33 min; ECO 24 swaps, 1 repeater); engine to its views in 65 min; record runs/make-signoff-5.rst"
+leshan_eq-route-8,2026-12-22,25fad31,leshan_eq,route,0.0712,0,-0.0057,0,,,12508,"make-signoff-5 against route-9's views: make-signoff-4's figures at every stage (2922 hold buffers at CTS, 412 after GRT; DRT 9269 ... 0 in 28 min; ECO 5 swaps, 57 delay cells, first route stopped on DRT-1231 at u_dist.half[1].near_data[365] D, second passed); hold is the flow's fast figure before its delay cells"
+eq_engine-signoff-9,2026-12-22,25fad31,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,,"signoff run -j 3 on eq_engine-route-9 beside make-signoff-5's top build: SIGNOFF PASS eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); record 15 of 15; 21.073 mW"

@@ -80,8 +80,11 @@ Run names refer to the run table (runs/table.csv) and the records beside it.
 
 Open items (signoff/pending has the mutant survivors with their causes):
 - One `make signoff` whose own verdicts are SIGNOFF PASS at both levels has not yet been run: make-signoff-4's
-  top failed its stale record inside the run and passed in leshan_eq-signoff-10 after the record was renewed. The
-  next `make signoff` from a clean checkout of HEAD is that run.
+  top failed its stale record inside the run and passed in leshan_eq-signoff-10 after the record was renewed.
+  make-signoff-5 (runs/make-signoff-5.rst), from a clean clone of 25fad31 on a machine whose cache was empty, is
+  that run: both levels built again to make-signoff-4's figures at every stage (eq_engine-route-9,
+  leshan_eq-route-8), and the engine build's own sign-off beside it gave SIGNOFF PASS eq_engine
+  (eq_engine-signoff-9). At this commit the run's own sign-offs and checks had not ended.
 - Flat timing passes on make-signoff-4 with hold margins of about 1 ps at FF, and those margins move by a few
   picoseconds between builds of the same flow: the ADC inputs were at -1.65 ps on make-signoff-3's top
   (check-flat-5) and +0.6 ps here; an engine input, `u_engine6` `bcast_data[202]`, was at -2.8 ps on
