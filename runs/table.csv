@@ -137,3 +137,11 @@ leshan_eq-signoff-10,2026-12-22,63bd391,leshan_eq,signoff,0.070543,0,0.002366,,0
 eq_engine-route-9,2026-12-22,25fad31,eq_engine,route,0.0157,0,0.0005,0,,,32404,"make-signoff-5 from a clean clone on 12 threads: route-7's figures at every stage (DRT 14032 ... 0 in 33 min; ECO 24 swaps, 1 repeater); engine to its views in 65 min; record runs/make-signoff-5.rst"
 leshan_eq-route-8,2026-12-22,25fad31,leshan_eq,route,0.0712,0,-0.0057,0,,,12508,"make-signoff-5 against route-9's views: make-signoff-4's figures at every stage (2922 hold buffers at CTS, 412 after GRT; DRT 9269 ... 0 in 28 min; ECO 5 swaps, 57 delay cells, first route stopped on DRT-1231 at u_dist.half[1].near_data[365] D, second passed); hold is the flow's fast figure before its delay cells"
 eq_engine-signoff-9,2026-12-22,25fad31,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,,"signoff run -j 3 on eq_engine-route-9 beside make-signoff-5's top build: SIGNOFF PASS eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); record 15 of 15; 21.073 mW"
+make-signoff-5,2026-12-22,25fad31,both,make,,,,,,,,"make signoff NUM_CORES=12 in a clean clone of 25fad31, empty cache, 14:13 to 17:55 UTC in one piece, exit 0: SIGNOFF PASS eq_engine and SIGNOFF PASS leshan_eq; checks all PASS (fourstate, scan 4+37 chains, virus 1.275/1.214, targets 13/13, flat 6/6); record runs/make-signoff-5.rst"
+eq_engine-signoff-10,2026-12-22,25fad31,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,,"inside make-signoff-5, -j 12: SIGNOFF PASS eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); lock 2 of 2, record 15 of 15; IR 0.27%; 21.073 mW; DRC 484 s"
+leshan_eq-signoff-11,2026-12-22,25fad31,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"inside make-signoff-5, -j 12: SIGNOFF PASS leshan_eq (31 passed; not applicable: frozen, antenna, rebuilt); lock 2 of 2, record 16 of 16; 184.12 mW; DRC 1665 s; figures equal make-signoff-4's"
+checks-9,2026-12-22,25fad31,both,checks,,,,,,,,"make checks inside make-signoff-5: check-fourstate PASS, check-scan PASS (4 engine and 37 top chains), power-activity PASS, check-targets PASS (13 of 13), check-flat PASS in all six sessions"
+power-virus-7,2026-12-22,25fad31,both,power,,,,,,,,"power-activity inside make-signoff-5: block 176.994 against 138.775 mW (1.275), u_engine0 18.028 against 14.844 mW (1.214), both PASS at 1.2"
+check-targets-6,2026-12-22,25fad31,both,targets,,,,,,,,"inside make-signoff-5: 0 of 13 fail; utilization 53.5%, channels 10.37 um, SLVT 1.4/3.9/1.5%, IR 0.27/0.97/1.24%, spine 1,397 wires at x = 241 um against 2,563"
+check-flat-9,2026-12-22,25fad31,leshan_eq,flat,0.015,,0.001,,,,,"check-flat inside make-signoff-5 (12 threads a session): func, shift, bist PASS at SS and FF; setup +15 ps (func SS), hold +1 ps at FF, +15 ps at SS"
+check-flat-8,2026-12-22,25fad31,leshan_eq,flat,0.015,,0.001,,,,,"the six flat sessions at 3 threads beside make-signoff-5's sign-offs, on eq_engine-signoff-9's parasitics and the top's from signoff run --only parasitics: the same six PASS lines as check-flat-9"

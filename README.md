@@ -16,76 +16,59 @@ eq_engine-signoff-8), drawn by scripts/gds_picture.py with the metal layers only
 engine alone, and doc/leshan_eq_place.png the placed top with its cells coloured by unit); `make pictures` made all
 three from that run. doc/ir/*_signoff-8.png are its per-rail IR maps at the virus load (check-targets-5).
 
-## Status: make-signoff-4's builds (a clean checkout of 009d1a5) at SIGNOFF PASS on both levels, the top after its record was renewed; every project check passes on them; release 1.0 stands
+## Status: one `make signoff` from a clean checkout (make-signoff-5, commit 25fad31) gives SIGNOFF PASS at both levels, and every project check passes on its builds; release 1.0 stands
 
-make-signoff-4 (runs/make-signoff-4.rst) is one `make signoff` from a clean clone of commit 009d1a5. It was cut by
-the end of a session while the top was in detailed routing and started again in the same clone, where the stamps
-kept every stage that had ended; the engine's route ran at 8 threads and the top's at 12. Its verdicts:
+make-signoff-5 (runs/make-signoff-5.rst) is one `make signoff NUM_CORES=12` from a clean clone of commit 25fad31,
+with an empty build folder, run in one piece in 222 minutes (exit 0). Its verdicts:
 
-- **SIGNOFF PASS eq_engine** (30 passed; not applicable: frozen, antenna, rebuilt, levels): setup +15.5 ps,
-  hold +0.63 ps, the figures of make-signoff-2's engine, as its flow has not changed.
-- **SIGNOFF FAIL leshan_eq** on its record only (30 passed; failed: record; not applicable: frozen, antenna,
-  rebuilt): cell area 2,960.1 um2 against 2,890.5 recorded, and setup +70.5 ps against +110.8 ps recorded, each
-  outside the record's 2%. Both moved with changes since the record was written: the hold repairs for the scan
-  inputs (39dfe92) and the ECO's delay cells add 2.4% of cell area, and the new clock tree puts 153 ps of skew on
-  an adder path inside u_adapt. leshan_eq-record-2 then renewed the record's placement and slack figures from
-  this build (`signoff run --only placement,slack --record`, runs/signoff.csv), and leshan_eq-signoff-10, a whole
-  sign-off of the same top at commit 63bd391, gave **SIGNOFF PASS leshan_eq** (31 passed; not applicable: frozen,
-  antenna, rebuilt; record 16 of 16), with the same figures.
-- The project's checks on the same builds all pass: check-fourstate, check-scan (4 engine and 37 top chains),
+- **SIGNOFF PASS eq_engine** (30 passed; not applicable: frozen, antenna, rebuilt, levels; eq_engine-signoff-10):
+  setup +15.5 ps, hold +0.63 ps.
+- **SIGNOFF PASS leshan_eq** (31 passed; not applicable: frozen, antenna, rebuilt; leshan_eq-signoff-11): setup
+  +70.5 ps, hold +2.37 ps at FF, record 16 of 16.
+- The project's checks on the same builds (checks-9): check-fourstate, check-scan (4 engine and 37 top chains),
   power-activity (virus against workload: block 1.275, one engine 1.214), check-targets (13 of 13), and flat
-  timing in all six sessions (check-flat-6; run again by the same command lines after the run's own check-flat
-  was stopped by a command given beside it).
+  timing in all six sessions (check-flat-9).
 
-Flat timing passes with thin hold margins at FF, which move by a few picoseconds from one build to the next:
-the ADC inputs at +0.6 ps in make-signoff-4 (-1.65 ps in check-flat-5, on make-signoff-3's top), and the engine
-inputs at +1 ps here, while leshan_eq-route-7 (below) misses one of them by 2.8 ps. See the open items.
+Both levels repeat make-signoff-4's figures at every stage (the flow is deterministic at a fixed thread count), so
+the pictures and report excerpts of make-signoff-4 in doc/ and runs/ stand for these builds (`make pictures` on
+make-signoff-5's builds drew all three pictures byte for byte equal to the committed ones). Flat timing passes with
+hold margins of about 1 ps at FF; see the open items.
 
-- leshan_eq-route-7 (runs/leshan_eq-route-7.rst), the third flat-timing attempt: commit 773ba38 gave the ADC
-  inputs 10 ps more hold in the flow's repairs. Its top meets hold flat on the ADC inputs with room (+9.8 ps), but
-  misses at FF on one engine input, `u_dist.half[1].far_data[202]` into `u_engine6/u_in_buf.beat_data[202]`,
-  at -2.8 ps (check-flat-7), which the top's own sign-off reads at +3.1 ps, and it costs 495 hold buffers and 31
-  delay cells. Commit 4b61938 reverts it, so the flow is again the one that make-signoff-4 built.
-- Commit a8059c8: the slew and hold ECO runs again up to twice when its detailed route stops on
-  `ERROR DRT-1231`, with the nets of every pin named so far routed again. make-signoff-4's top and
-  leshan_eq-route-7 each stopped once, on pins of their own, and passed at the second attempt.
+Earlier runs that led here: make-signoff-4 (runs/make-signoff-4.rst, commit 009d1a5) failed only its stale record
+inside the run and passed in leshan_eq-signoff-10 after leshan_eq-record-2 renewed it; leshan_eq-route-7
+(runs/leshan_eq-route-7.rst), the third flat-timing attempt (773ba38, 10 ps more hold on the ADC inputs), missed
+flat hold at FF on an engine input (-2.8 ps, check-flat-7) and was reverted (4b61938).
 
-The table below holds make-signoff-4's figures (commit 009d1a5). HEAD differs from 009d1a5 in the Makefile's ECO
-retry (a8059c8, not yet run in a build), in records and documents, and in the renewed record.
+The table below holds make-signoff-5's figures (commit 25fad31, the flow of HEAD; later commits change records and
+documents only).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine setup and hold, every mode, SS/TT/FF | no negative slack | setup +15.5 ps, hold +0.63 ps | eq_engine-signoff-8 |
-| top setup and hold, every mode, SS/TT/FF | no negative slack | setup +70.5 ps, hold +2.37 ps at FF (+16.1 ps at SS) | leshan_eq-signoff-8 |
-| flat timing, both netlists and parasitics | no negative slack | all six sessions pass: setup func SS +15 ps, hold +1 ps at FF (ADC inputs +0.6 ps in shift), +15 ps at SS | check-flat-6 |
-| engine routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | eq_engine-signoff-8 |
-| top routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | leshan_eq-signoff-8 |
-| slew | at most 320 ps | engine worst 301.9 ps at FF; top worst 316.2 ps at SS, over every pin and port | eq_engine-signoff-8, leshan_eq-signoff-8 |
-| clocks | slew 60 ps, port skew 50 ps | top clock slew 27.5 ps at TT, port skew 8.3 ps at SS | leshan_eq-signoff-8 |
-| IR drop at the virus load | engine 0.6%, top 1.8%, both 2.4% | engine 0.27%; top 0.88% (VDD), 0.97% (VSS); both 1.24% | eq_engine-signoff-8, leshan_eq-signoff-8, check-targets-5 |
-| power at the virus load (TT) | (reported) | top 184.1 mW with each engine at 21.07 mW | leshan_eq-signoff-8 |
-| power virus against workload | at least 1.2 times | whole block 1.275, one engine 1.214 | power-virus-6 |
-| throughput | at least 53.125 symbols per cycle | 53.125 | bench `+test=workload`, both sign-offs |
-| testbench | every run passes | 14 of 14 (engine), 15 of 15 (top) in RTL; gate level 22 of 22 at both levels | eq_engine-signoff-8, leshan_eq-signoff-8 |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, after the listed exclusions | both sign-offs |
-| engine cells | planned about 32,400 at 4 taps (the requirements' 25,000 is an estimate) | 32,404 synthesized, 35,875 placed and routed | eq_engine-signoff-8 |
-| top cells | planned about 11,000 | 12,508 synthesized (the two halves' trunk stages kept apart), 19,963 placed and routed | leshan_eq-signoff-8 |
-| die area | engine at most 12,100 um2, top 149,000 um2 | 11,903 um2 (56.16 x 211.95 um); 147,203 um2 (542.59 x 271.30 um) | both sign-offs (goals) |
-| SLVT share | at most 25% of cells | engine 1.4%, top 3.9%, all levels 1.5% | check-targets-5 |
-| partition utilization | 54% at floorplan | 53.5% | check-targets-5 |
-| channels between engines | at most 12 um | 10.37 um | check-targets-5 |
-| spine wires at the worst cut | within the capacity of M2, M4 and M6 | 1,397 routed wires against 2,563 | check-targets-5 |
+| engine setup and hold, every mode, SS/TT/FF | no negative slack | setup +15.5 ps, hold +0.63 ps | eq_engine-signoff-10 |
+| top setup and hold, every mode, SS/TT/FF | no negative slack | setup +70.5 ps, hold +2.37 ps at FF (+16.1 ps at SS) | leshan_eq-signoff-11 |
+| flat timing, both netlists and parasitics | no negative slack | all six sessions pass: setup func SS +15 ps, hold +1 ps at FF (ADC inputs +0.6 ps in shift), +15 ps at SS | check-flat-9 |
+| engine routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | eq_engine-signoff-10 |
+| top routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | leshan_eq-signoff-11 |
+| slew | at most 320 ps | engine worst 301.9 ps at FF; top worst 316.2 ps at SS, over every pin and port | eq_engine-signoff-10, leshan_eq-signoff-11 |
+| clocks | slew 60 ps, port skew 50 ps | top clock slew 27.5 ps at TT, port skew 8.3 ps at SS | leshan_eq-signoff-11 |
+| IR drop at the virus load | engine 0.6%, top 1.8%, both 2.4% | engine 0.27%; top 0.88% (VDD), 0.97% (VSS); both 1.24% | eq_engine-signoff-10, leshan_eq-signoff-11, check-targets-6 |
+| power at the virus load (TT) | (reported) | top 184.1 mW with each engine at 21.07 mW | leshan_eq-signoff-11 |
+| power virus against workload | at least 1.2 times | whole block 1.275, one engine 1.214 | power-virus-7 |
+| throughput | at least 53.125 symbols per cycle | 53.125 | bench `+test=workload`, make-signoff-5's sign-offs |
+| testbench | every run passes | 14 of 14 (engine), 15 of 15 (top) in RTL; gate level 22 of 22 at both levels | eq_engine-signoff-10, leshan_eq-signoff-11 |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, after the listed exclusions | make-signoff-5's sign-offs |
+| engine cells | planned about 32,400 at 4 taps (the requirements' 25,000 is an estimate) | 32,404 synthesized, 35,875 placed and routed | eq_engine-signoff-10 |
+| top cells | planned about 11,000 | 12,508 synthesized (the two halves' trunk stages kept apart), 19,963 placed and routed | leshan_eq-signoff-11 |
+| die area | engine at most 12,100 um2, top 149,000 um2 | 11,903 um2 (56.16 x 211.95 um); 147,203 um2 (542.59 x 271.30 um) | make-signoff-5's sign-offs (goals) |
+| SLVT share | at most 25% of cells | engine 1.4%, top 3.9%, all levels 1.5% | check-targets-6 |
+| partition utilization | 54% at floorplan | 53.5% | check-targets-6 |
+| channels between engines | at most 12 um | 10.37 um | check-targets-6 |
+| spine wires at the worst cut | within the capacity of M2, M4 and M6 | 1,397 routed wires against 2,563 | check-targets-6 |
 
 Run names refer to the run table (runs/table.csv) and the records beside it.
 
 Open items (signoff/pending has the mutant survivors with their causes):
-- One `make signoff` whose own verdicts are SIGNOFF PASS at both levels has not yet been run: make-signoff-4's
-  top failed its stale record inside the run and passed in leshan_eq-signoff-10 after the record was renewed.
-  make-signoff-5 (runs/make-signoff-5.rst), from a clean clone of 25fad31 on a machine whose cache was empty, is
-  that run: both levels built again to make-signoff-4's figures at every stage (eq_engine-route-9,
-  leshan_eq-route-8), and the engine build's own sign-off beside it gave SIGNOFF PASS eq_engine
-  (eq_engine-signoff-9). At this commit the run's own sign-offs and checks had not ended.
-- Flat timing passes on make-signoff-4 with hold margins of about 1 ps at FF, and those margins move by a few
+- Flat timing passes on make-signoff-4 and make-signoff-5 with hold margins of about 1 ps at FF, and those margins move by a few
   picoseconds between builds of the same flow: the ADC inputs were at -1.65 ps on make-signoff-3's top
   (check-flat-5) and +0.6 ps here; an engine input, `u_engine6` `bcast_data[202]`, was at -2.8 ps on
   leshan_eq-route-7. Three attempts are on record for the ports (39dfe92 for the scan inputs, judged in
@@ -95,8 +78,8 @@ Open items (signoff/pending has the mutant survivors with their causes):
   the top's SDC, with the ADC inputs' flow margin, would need a build of its own, which has not been made.
 - The slew and hold ECO's detailed route stops on `ERROR DRT-1231` where a wire of the main route meets a pin away
   from its access points at a box edge (leshan_eq-probe-3). It stopped once in make-signoff-4 and once in
-  leshan_eq-route-7, on other pins, and passed at the second attempt each time; a8059c8 allows a third attempt,
-  and no build has run it yet. Why the ECO's first iterations leave some 100 to 400 markers on a clean route is
+  leshan_eq-route-7, on other pins, and once in make-signoff-5 (on make-signoff-4's pin), and passed at the second
+  attempt each time; a8059c8 allows a third attempt, which no build has needed yet. Why the ECO's first iterations leave some 100 to 400 markers on a clean route is
   not found.
 - CI's time: ci-rehearsal-9 (commit 7924160) took 37 minutes under `nice` beside make-signoff-3's routing, against
   28 minutes for ci-rehearsal-8 beside make-signoff-2; neither was measured on an idle machine, so whether CI stays
@@ -106,9 +89,9 @@ Open items (signoff/pending has the mutant survivors with their causes):
   make-signoff-2 is caught by the engine's own readout bench. The bars are met.
 - The slew ECO's repeater at the top was legalised 19.7 um from its request in leshan_eq-eco-4; make-signoff-4's
   top needed no repeater.
-- Release 1.0's views and integration notes do not carry these builds' figures, and no release run of the top
-  has been made on them; a release from make-signoff-4's builds (or the next clean run's) is the next step after
-  the record's whole run.
+- Release 1.0's views and integration notes do not carry these builds' figures, and no release run
+  (`signoff run --release`) or `make handoff` has been made on make-signoff-5's builds; a release from them is the
+  next step.
 
 The flow of commit 009d1a5 differs from the release's in these ways, the first five judged by make-signoff-2 and
 the rest by make-signoff-4: the slew and hold ECO stage with new wires (a repeater or a larger drive for slew, a
