@@ -145,3 +145,4 @@ power-virus-7,2026-12-22,25fad31,both,power,,,,,,,,"power-activity inside make-s
 check-targets-6,2026-12-22,25fad31,both,targets,,,,,,,,"inside make-signoff-5: 0 of 13 fail; utilization 53.5%, channels 10.37 um, SLVT 1.4/3.9/1.5%, IR 0.27/0.97/1.24%, spine 1,397 wires at x = 241 um against 2,563"
 check-flat-9,2026-12-22,25fad31,leshan_eq,flat,0.015,,0.001,,,,,"check-flat inside make-signoff-5 (12 threads a session): func, shift, bist PASS at SS and FF; setup +15 ps (func SS), hold +1 ps at FF, +15 ps at SS"
 check-flat-8,2026-12-22,25fad31,leshan_eq,flat,0.015,,0.001,,,,,"the six flat sessions at 3 threads beside make-signoff-5's sign-offs, on eq_engine-signoff-9's parasitics and the top's from signoff run --only parasitics: the same six PASS lines as check-flat-9"
+ci-rehearsal-10,2026-12-22,303c53d,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME on an idle machine: exit 0 in 17.5 min (18:00 to 18:17 UTC); lock, design, bench, coverage, mutants PASS at both levels; floorplan and early sign-offs PARTIAL (5 passed each); record runs/ci-rehearsal-10.rst"

@@ -81,9 +81,6 @@ Open items (signoff/pending has the mutant survivors with their causes):
   leshan_eq-route-7, on other pins, and once in make-signoff-5 (on make-signoff-4's pin), and passed at the second
   attempt each time; a8059c8 allows a third attempt, which no build has needed yet. Why the ECO's first iterations leave some 100 to 400 markers on a clean route is
   not found.
-- CI's time: ci-rehearsal-9 (commit 7924160) took 37 minutes under `nice` beside make-signoff-3's routing, against
-  28 minutes for ci-rehearsal-8 beside make-signoff-2; neither was measured on an idle machine, so whether CI stays
-  within the issue's 30 minutes there is not known.
 - Mutants: three survive at the top that no test at the ports can catch, and two at the engine that no input
   sequence allowed by the interface reference makes visible (eq_engine-mutants-1). The engine's third survivor of
   make-signoff-2 is caught by the engine's own readout bench. The bars are met.
@@ -138,7 +135,8 @@ the freeze, an assertion in eq_acc that now waits for a first reset, came from t
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels, takes the engine through global placement with its floorplan and scan check, and runs `signoff run --early`
-on the placed engine and on the top placed against views of the placed engine.
+on the placed engine and on the top placed against views of the placed engine. On an idle machine of 15 cores it
+took 17.5 minutes from a clean clone with an empty HOME (ci-rehearsal-10, commit 303c53d).
 
 | target | what it does |
 |---|---|
