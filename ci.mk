@@ -2,10 +2,14 @@
 EARLY_VIEWS = $(ENGINE_WORK)/early-views
 CI_SIGNOFF_CORES ?= 3
 
-.PHONY: ci ci-function-engine ci-function-top ci-engine ci-top
-ci:
+.PHONY: ci ci-function-engine ci-function-top ci-engine ci-top ci-handoff
+ci: ci-handoff
 	$(MAKE) --no-print-directory -j 3 ci-function-engine ci-function-top ci-engine
 	$(MAKE) --no-print-directory ci-top
+
+# the view writer and the view check on a small design, with bad inputs that the check must catch
+ci-handoff:
+	python3 tests/handoff/selftest.py
 
 ci-function-engine:
 	signoff run signoff/eq_engine.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out build/signoff/ci.eq_engine

@@ -27,14 +27,16 @@ handoff_record = @mkdir -p $(@D); \
     if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 HANDOFF_ENGINE_VIEWS = $(addprefix $(HANDOFF_ENGINE_DIR)/eq_engine,.gds .lef .v \
-    $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
+    $(HANDOFF_CORNERS:%=_%_min.lib) $(HANDOFF_CORNERS:%=_%_max.lib) $(HANDOFF_CORNERS:%=_%.spef) \
+    $(HANDOFF_MODES:%=_%.sdc))
 HANDOFF_TOP_VIEWS = $(addprefix $(HANDOFF_TOP_DIR)/leshan_eq,.gds .lef .v \
-    $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc))
-HANDOFF_CHECK = $(HANDOFF_TOP_DIR)/liberty_check.txt
+    $(HANDOFF_CORNERS:%=_%_min.lib) $(HANDOFF_CORNERS:%=_%_max.lib) $(HANDOFF_CORNERS:%=_%.spef) \
+    $(HANDOFF_MODES:%=_%.sdc))
+HANDOFF_CHECKS = $(HANDOFF_ENGINE_DIR)/view_check.txt $(HANDOFF_TOP_DIR)/view_check.txt
 
 .PHONY: handoff
-handoff: $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_CHECK)
-	@cat $(HANDOFF_CHECK)
+handoff: $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_CHECKS)
+	@tail -n 1 $(HANDOFF_CHECKS)
 	@echo "handoff: views of eq_engine and leshan_eq in $(HANDOFF_OUT)"
 
 # eq_engine
@@ -44,13 +46,10 @@ $(HANDOFF_ENGINE_DIR)/inputs.txt: FORCE
 $(HANDOFF_ENGINE_DIR)/eq_engine.gds: $(HANDOFF_ENGINE_DIR)/inputs.txt
 	cp $(HANDOFF_ENGINE)/6_final.gds $@
 
-# the abstract and timing views are the flow's own (make engine-abstract), the ones
-# that the top was built and signed off with
+# the abstract is the flow's own (make engine-abstract), the one that the top was built
+# and signed off with
 $(HANDOFF_ENGINE_DIR)/eq_engine.lef: $(HANDOFF_TOP_DIR)/inputs.txt
 	cp $(HANDOFF_ENGINE)/eq_engine.lef $@
-
-$(HANDOFF_ENGINE_DIR)/eq_engine_%.lib: $(HANDOFF_TOP_DIR)/inputs.txt
-	cp $(HANDOFF_ENGINE)/eq_engine_$*.lib $@
 
 $(HANDOFF_ENGINE_DIR)/eq_engine_%.spef: $(HANDOFF_ENGINE_DIR)/inputs.txt
 	cp $(HANDOFF_ENGINE_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef $@
@@ -67,6 +66,8 @@ $(HANDOFF_ENGINE_DIR)/eq_engine_%.sdc: $(HANDOFF_ENGINE_DIR)/inputs.txt constrai
 		HANDOFF_OUTPUT=$@)
 
 # leshan_eq
+# The top's sessions read the engine's views that the top's sign-off read: the flow's
+# (make engine-abstract), checked by inputs.txt.
 $(HANDOFF_TOP_DIR)/inputs.txt: FORCE
 	$(call handoff_record,leshan_eq,$(HANDOFF_TOP),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_ENGINE))
 
@@ -82,31 +83,52 @@ $(HANDOFF_TOP_DIR)/leshan_eq.v: $(HANDOFF_TOP_DIR)/inputs.txt scripts/handoff_vi
 	$(call handoff_session,handoff_views.tcl,leshan_eq_views,HANDOFF_LEVEL=leshan_eq HANDOFF_ABSTRACT=1 \
 		HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_DIR=$(HANDOFF_TOP_DIR))
 
-HANDOFF_TOP_SESSION = HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb HANDOFF_SDC=constraints/leshan_eq.sdc \
-    HANDOFF_ENGINE_VIEWS=$(HANDOFF_ENGINE_DIR)
-
 $(HANDOFF_TOP_DIR)/leshan_eq_%.sdc: $(HANDOFF_TOP_DIR)/inputs.txt constraints/leshan_eq.sdc \
-		scripts/handoff_sdc.tcl scripts/handoff_libraries.tcl $(HANDOFF_CORNERS:%=$(HANDOFF_ENGINE_DIR)/eq_engine_%.lib)
-	$(call handoff_session,handoff_sdc.tcl,leshan_eq_sdc_$*,HANDOFF_MODE=$* $(HANDOFF_TOP_SESSION) \
+		scripts/handoff_sdc.tcl scripts/handoff_libraries.tcl
+	$(call handoff_session,handoff_sdc.tcl,leshan_eq_sdc_$*,HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb \
+		HANDOFF_SDC=constraints/leshan_eq.sdc HANDOFF_ENGINE_VIEWS=$(HANDOFF_ENGINE) \
 		$(foreach corner,$(HANDOFF_CORNERS), \
 		HANDOFF_SPEF_$(corner)=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_tag,$(corner)).spef) \
 		HANDOFF_OUTPUT=$@)
 
-# one corner a session
-$(HANDOFF_TOP_DIR)/leshan_eq_%.lib: $(HANDOFF_TOP_DIR)/inputs.txt constraints/leshan_eq.sdc \
-		scripts/handoff_liberty.tcl scripts/handoff_libraries.tcl $(HANDOFF_ENGINE_DIR)/eq_engine_%.lib
-	$(call handoff_session,handoff_liberty.tcl,leshan_eq_lib_$*,HANDOFF_CORNER=$* $(HANDOFF_TOP_SESSION) \
-		HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef HANDOFF_OUTPUT=$@)
+# Liberty views of both levels: the routed level's timing at its ports (scripts/handoff_timing.tcl),
+# one session for each corner and mode, written as a pair of libraries a corner, for the early
+# and the late analysis (scripts/handoff_liberty.py), and checked against the same timing
+# (scripts/handoff_check.py). $(1) is the level, $(2) its folder, $(3) the session's inputs.
+handoff_comma := ,
+handoff_empty :=
+handoff_space := $(handoff_empty) $(handoff_empty)
+HANDOFF_TIMING_SCRIPTS = scripts/handoff_timing.tcl scripts/handoff_libraries.tcl
+HANDOFF_ENGINE_TIMING = HANDOFF_LEVEL=eq_engine HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_ENGINE)/6_final.odb \
+    HANDOFF_SDC=constraints/eq_engine.sdc HANDOFF_SPEF=$(HANDOFF_ENGINE_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef
+HANDOFF_TOP_TIMING = HANDOFF_LEVEL=leshan_eq HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb \
+    HANDOFF_SDC=constraints/leshan_eq.sdc HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef \
+    HANDOFF_ENGINE_VIEWS=$(HANDOFF_ENGINE)
 
-# the routed top's own timing at its ports, and the views held against it
-$(HANDOFF_TOP_DIR)/check/ports_%.tsv: $(HANDOFF_TOP_DIR)/inputs.txt constraints/leshan_eq.sdc \
-		scripts/handoff_ports.tcl scripts/handoff_libraries.tcl $(HANDOFF_ENGINE_DIR)/eq_engine_%.lib
-	@mkdir -p $(@D)
-	$(call handoff_session,handoff_ports.tcl,leshan_eq_ports_$*,HANDOFF_CORNER=$* $(HANDOFF_TOP_SESSION) \
-		HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef HANDOFF_OUTPUT=$@)
+# $(call handoff_modes,DIR,CORNER): the check's and the writer's list of mode tables
+handoff_modes = $(subst $(handoff_space),$(handoff_comma),$(foreach mode,$(HANDOFF_MODES),$(mode)=$(1)/timing/$(2)/$(mode).tsv))
 
-$(HANDOFF_CHECK): scripts/handoff_compare.py $(HANDOFF_CORNERS:%=$(HANDOFF_TOP_DIR)/leshan_eq_%.lib) \
-		$(HANDOFF_CORNERS:%=$(HANDOFF_TOP_DIR)/check/ports_%.tsv)
-	python3 scripts/handoff_compare.py $@.new 4 $(foreach corner,$(HANDOFF_CORNERS), \
-		$(corner):$(HANDOFF_TOP_DIR)/leshan_eq_$(corner).lib:$(HANDOFF_TOP_DIR)/check/ports_$(corner).tsv) >/dev/null
-	mv $@.new $@
+define handoff_level_rules
+$(2)/timing/%/ports.tsv: $(2)/inputs.txt constraints/$(1).sdc $$(HANDOFF_TIMING_SCRIPTS)
+	@mkdir -p $$(@D)
+	$$(call handoff_session,handoff_timing.tcl,$(1)_ports_$$*,HANDOFF_PHASE=ports $$($(3)) HANDOFF_OUTPUT=$$@)
+
+$(foreach mode,$(HANDOFF_MODES),
+$(2)/timing/%/$(mode).tsv: $(2)/timing/%/ports.tsv
+	$$(call handoff_session,handoff_timing.tcl,$(1)_$(mode)_$$*,HANDOFF_PHASE=timing HANDOFF_MODE=$(mode) \
+		HANDOFF_PORTS=$$< $$($(3)) HANDOFF_OUTPUT=$$@)
+)
+
+$(2)/$(1)_%_min.lib $(2)/$(1)_%_max.lib: scripts/handoff_liberty.py $(2)/timing/%/ports.tsv \
+		$(foreach mode,$(HANDOFF_MODES),$(2)/timing/%/$(mode).tsv)
+	python3 scripts/handoff_liberty.py $(1) $$* $(2)/timing/$$*/ports.tsv $(2)/$(1)_$$*_min.lib \
+		$(2)/$(1)_$$*_max.lib $(foreach mode,$(HANDOFF_MODES),$(mode)=$(2)/timing/$$*/$(mode).tsv)
+
+$(2)/view_check.txt: scripts/handoff_check.py $(HANDOFF_CORNERS:%=$(2)/$(1)_%_min.lib) \
+		$(HANDOFF_CORNERS:%=$(2)/$(1)_%_max.lib)
+	python3 scripts/handoff_check.py $$@.new $(1) $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(2)/$(1)_$(corner)_min.lib:$(2)/$(1)_$(corner)_max.lib:$(2)/timing/$(corner)/ports.tsv:$(call handoff_modes,$(2),$(corner))) >/dev/null \
+		|| { mv $$@.new $$@.failed; tail -n 4 $$@.failed; exit 1; }
+	mv $$@.new $$@
+endef
+$(eval $(call handoff_level_rules,eq_engine,$(HANDOFF_ENGINE_DIR),HANDOFF_ENGINE_TIMING))
+$(eval $(call handoff_level_rules,leshan_eq,$(HANDOFF_TOP_DIR),HANDOFF_TOP_TIMING))

@@ -1,0 +1,345 @@
+# openroad -no_init -exit scripts/handoff_timing.tcl
+# One level's routed timing at its ports, at one corner, for its Liberty views and their check.
+#
+# HANDOFF_LEVEL      eq_engine or leshan_eq
+# HANDOFF_CORNER     slow, typ or fast
+# HANDOFF_DB         the level's final database
+# HANDOFF_SPEF       signoff's parasitics of the corner
+# HANDOFF_SDC        the level's constraints
+# HANDOFF_ENGINE_VIEWS  (top only) the folder with the engine's views that the top's sign-off read
+# HANDOFF_PHASE      ports: with the SDC as written (its BUFx4 drivers), the slew that the driver
+#                    gives at each input, the capacitance of each input and the block's area;
+#                    timing: the port timing of one mode (HANDOFF_MODE), with HANDOFF_PORTS from
+#                    the ports phase
+# HANDOFF_OUTPUT     the table written
+#
+# The timing phase reads the SDC of its mode as signoff does (propagated clocks, signoff's
+# parasitics, the 5% derates and the engines' 0.89 early derate at the top), with two changes:
+# clock uncertainty is set to 0, since it is the user's, and every input, the clock ports too,
+# is driven by its transition instead of a driving cell, so that each figure counts from the
+# pin, as a Liberty arc does. The user's own driver into the pin's capacitance is the user's.
+#
+# Figures, in ps, for each port against the clock that times it:
+#   setup, hold       input constraint at the port: port-to-register delay less the capture
+#                     clock's latency from its port, plus the library check (setup), or the
+#                     capture clock's latency plus the library check less the delay (hold);
+#                     recovery checks of the resets are counted as setup
+#   late, early       output arrival after the launching clock's edge at its port (clock-to-output)
+#   slew_late, slew_early   transition at the output port
+#   insertion_early, insertion_late   the clock's smallest and largest latency to its sinks
+# Rows 'routed' hold the figures at the routed conditions (each input at the slews that the
+# SDC's BUFx4 gives it, 4 fF on each output), the far cell of the path and the slews used;
+# rows 'grid' hold the figures on the views' index points. The grid comes from the ports'
+# worst slack, with each port's reference (slack plus figure) taken at the routed point,
+# where every enumerated path of the port must share it.
+source [file join [file dirname [info script]] handoff_libraries.tcl]
+
+set level $::env(HANDOFF_LEVEL)
+set corner $::env(HANDOFF_CORNER)
+set phase $::env(HANDOFF_PHASE)
+set output $::env(HANDOFF_OUTPUT)
+require_files $::env(HANDOFF_DB) $::env(HANDOFF_SPEF) $::env(HANDOFF_SDC)
+
+# index points of the views: clock and data transitions, output loads
+set clock_index {5 20 50 100}
+set data_index {5 20 50 100 200 320}
+set load_index {0.5 2 4 8 16 32}
+set routed_load 4
+
+read_corner_libraries $corner
+if {$level eq "leshan_eq"} {
+    set engine_view $::env(HANDOFF_ENGINE_VIEWS)/eq_engine_$corner.lib
+    require_files $engine_view
+    read_liberty $engine_view
+} else {
+    read_sram_library
+}
+read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
+if {[$block getName] ne $level} {
+    puts "handoff: $::env(HANDOFF_DB) holds [$block getName], not $level"
+    exit 1
+}
+read_spef $::env(HANDOFF_SPEF)
+
+proc ps {seconds} {
+    return [format %.3f [expr {$seconds * 1e12}]]
+}
+
+proc fail {message} {
+    puts "handoff: $message"
+    exit 1
+}
+
+set table [open $output.new w]
+
+if {$phase eq "ports"} {
+    read_mode_constraints $::env(HANDOFF_SDC) func
+    puts $table [join {row port direction capacitance slew_max_rise slew_max_fall slew_min_rise slew_min_fall} \t]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+    puts $table [join [list area $level "" [format %.3f $area] "" "" "" ""] \t]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$direction in {power ground}} {
+            puts $table [join [list supply $name $direction "" "" "" "" ""] \t]
+            continue
+        }
+        if {$direction ni {input output}} {
+            fail "$name has direction $direction"
+        }
+        set slews {}
+        set capacitance ""
+        if {$direction eq "input"} {
+            foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+                lappend slews [format %.3f [get_property $port $property]]
+            }
+            # the pins and wire on the port's net, the larger of rise and fall
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                fail "input $name has no net"
+            }
+            sta::redirect_string_begin
+            report_net -digits 4 [[$bterm getNet] getName]
+            set text [sta::redirect_string_end]
+            if {![regexp {Total capacitance: ([\d.]+)(?:-([\d.]+))?} $text -> low high]} {
+                fail "no capacitance line for $name in:\n$text"
+            }
+            set capacitance [expr {$high eq "" ? $low : $high}]
+        } else {
+            set slews {"" "" "" ""}
+        }
+        puts $table [join [concat [list port $name $direction $capacitance] $slews] \t]
+    }
+    close $table
+    file rename -force $output.new $output
+    exit 0
+}
+
+# timing phase
+set mode $::env(HANDOFF_MODE)
+require_files $::env(HANDOFF_PORTS)
+rename set_driving_cell set_driving_cell_as_written
+proc set_driving_cell {args} {}
+# The SDC refers its port budgets to a register's clock pin (at_mean_arrival), whose
+# arrival moves with the clock port's transition. The figures here do not depend on the
+# budgets, and the grid takes each port's reference as constant, so the budgets refer to
+# the clock's edge instead.
+rename source source_as_written
+proc source {args} {
+    uplevel 1 [list source_as_written {*}$args]
+    if {[file tail [lindex $args end]] eq "sdc.tcl"} {
+        proc ::at_mean_arrival {clock} {
+            return [list -clock $clock]
+        }
+    }
+}
+read_mode_constraints $::env(HANDOFF_SDC) $mode
+rename source {}
+rename source_as_written source
+rename set_driving_cell {}
+rename set_driving_cell_as_written set_driving_cell
+if {[info procs ::at_mean_arrival] eq "" || [::at_mean_arrival clk] ne "-clock clk"} {
+    fail "the SDC's port budgets do not refer to the clock edge"
+}
+set_clock_uncertainty 0 [all_clocks]
+
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set inputs {}
+set outputs {}
+set slews {}
+set handle [open $::env(HANDOFF_PORTS)]
+gets $handle header
+while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "port"} continue
+    lassign $fields - name direction capacitance max_rise max_fall min_rise min_fall
+    dict set slews $name [list $max_rise $max_fall $min_rise $min_fall]
+    if {$direction eq "input" && $name ni $clock_ports} {
+        lappend inputs $name
+    } elseif {$direction eq "output"} {
+        lappend outputs $name
+    }
+}
+close $handle
+set signals [lsearch -all -inline -not -regexp [lmap port [get_ports *] {get_property $port direction}] {power|ground}]
+if {[llength $inputs] + [llength $outputs] != [llength $signals] - [llength $clock_ports]} {
+    fail "the ports table $::env(HANDOFF_PORTS) does not list every port of $level"
+}
+
+# the routed conditions: every input at its driver's slews
+proc routed_slews {ports} {
+    foreach name $ports {
+        lassign [dict get $::slews $name] max_rise max_fall min_rise min_fall
+        set port [get_ports $name]
+        set_input_transition -rise -max $max_rise $port
+        set_input_transition -fall -max $max_fall $port
+        set_input_transition -rise -min $min_rise $port
+        set_input_transition -fall -min $min_fall $port
+    }
+}
+routed_slews [concat $inputs $clock_ports]
+set_load $routed_load [all_outputs]
+
+proc pin_cell {pin} {
+    if {[$pin is_top_level_port]} {
+        return port
+    }
+    return [get_name [[$pin instance] cell]]
+}
+
+proc slack {name side} {
+    return [get_property [get_ports $name] slack_$side]
+}
+
+puts $table [join {row figure port clock ps clock_slews data_slews far_cell role} \t]
+
+# inputs at the routed point; the reference of each port and side
+set references {}
+foreach name $inputs {
+    foreach {side figure} {max setup min hold} {
+        set path_ends [find_timing_paths -from [get_ports $name] -path_delay $side -sort_by_slack \
+            -group_path_count 20 -endpoint_path_count 1]
+        set path_ends [lsearch -all -inline -not -exact $path_ends ""]
+        if {![llength $path_ends] || [[lindex $path_ends 0] is_unconstrained]} continue
+        set worst [lindex $path_ends 0]
+        set reference ""
+        set best ""
+        foreach path_end $path_ends {
+            if {[$path_end is_unconstrained]} continue
+            set path [$path_end path]
+            set delay [expr {[$path_end data_arrival_time] - [[$path start_path] arrival]}]
+            set latency [$path_end target_clk_delay]
+            set check [$path_end margin]
+            set margin [expr {$side eq "max" ? $delay - $latency + $check : $latency - $delay + $check}]
+            set this [expr {($margin + [$path_end slack]) * 1e12}]
+            if {![regexp { \^ \(clock prop\)} [[$path_end target_clk_path] tag]]} {
+                fail "$mode: $name is captured on no rising clock edge ([[$path_end target_clk_path] tag])"
+            }
+            if {$reference eq ""} {
+                set reference $this
+                set best [expr {$margin * 1e12}]
+                set clock [get_name [$path_end target_clk]]
+                set cell [pin_cell [$path_end pin]]
+                set role [$path_end check_role]
+            } elseif {abs($this - $reference) > 0.01} {
+                fail "$mode: $name has paths of different references ($reference and $this ps) for $figure"
+            } elseif {[get_name [$path_end target_clk]] ne $clock} {
+                fail "$mode: $name is timed against two clocks for $figure"
+            }
+        }
+        set vertex_slack [slack $name $side]
+        if {abs($reference - $best - $vertex_slack) > 0.01} {
+            fail "$mode: $name: port slack $vertex_slack ps, path slack [expr {$reference - $best}] ps"
+        }
+        dict set references $name $figure [list $reference $clock]
+        set clock_port [lindex [get_property [get_clocks $clock] sources] 0]
+        puts $table [join [list routed $figure $name $clock [format %.3f $best] \
+            [join [dict get $slews [get_full_name $clock_port]] ,] [join [dict get $slews $name] ,] $cell $role] \t]
+    }
+}
+
+# outputs: arrival from the launching edge, at time 0 for every clock
+foreach name $outputs {
+    foreach {side figure} {max late min early} {
+        set path_end [lindex [find_timing_paths -to [get_ports $name] -path_delay $side -sort_by_slack \
+            -group_path_count 1] 0]
+        if {$path_end eq "" || [$path_end is_unconstrained]} continue
+        set path [$path_end path]
+        if {![regexp {(\S+) \^ clk_src} [$path tag] -> clock] || [get_name [$path_end target_clk]] ne $clock} {
+            fail "$mode: $name is launched by no rising clock edge ([$path tag])"
+        }
+        set start [[$path start_path] pin]
+        if {[$start is_top_level_port]} {
+            fail "$mode: $name is reached from the input [get_full_name $start] through logic alone"
+        }
+        set arrival [expr {[$path_end data_arrival_time] * 1e12}]
+        set reference [expr {$arrival + [$path_end slack] * 1e12}]
+        set cell [pin_cell $start]
+        # the path ends are not used after the port's slack is read
+        set vertex_slack [slack $name $side]
+        if {abs($reference - $arrival - $vertex_slack) > 0.01} {
+            fail "$mode: $name: port slack $vertex_slack ps, path slack [expr {$reference - $arrival}] ps"
+        }
+        dict set references $name $figure [list $reference $clock]
+        set clock_port [lindex [get_property [get_clocks $clock] sources] 0]
+        puts $table [join [list routed $figure $name $clock [format %.3f $arrival] \
+            [join [dict get $slews [get_full_name $clock_port]] ,] "" \
+            $cell output] \t]
+    }
+}
+
+proc latencies {clock} {
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+) latency.*fall -> fall.*?\n\s*([-\d.]+)\s+([-\d.]+) latency} \
+            $text -> early late early_fall late_fall]} {
+        fail "no latency lines for $clock in:\n$text"
+    }
+    return [list $early $late $early_fall $late_fall]
+}
+
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+foreach clock $clocks {
+    set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    foreach figure {insertion_early insertion_late insertion_early_fall insertion_late_fall} value [latencies $clock] {
+        puts $table [join [list routed $figure $clock $clock $value [join [dict get $slews $clock_port] ,] \
+            "" "" ""] \t]
+    }
+}
+
+# the grid: figure = reference less the port's worst slack (outputs: arrival)
+puts $table [join {row figure port clock clock_slew index ps} \t]
+set constrained_inputs {}
+foreach name $inputs {
+    if {[dict exists $references $name]} {
+        lappend constrained_inputs $name
+    }
+}
+foreach clock_slew $clock_index {
+    set_input_transition $clock_slew [get_ports $clock_ports]
+    foreach clock $clocks {
+        foreach figure {insertion_early insertion_late insertion_early_fall insertion_late_fall} value [latencies $clock] {
+            puts $table [join [list grid $figure $clock $clock $clock_slew "" $value] \t]
+        }
+    }
+    if {[llength $inputs]} {
+        foreach data_slew $data_index {
+            set_input_transition $data_slew [get_ports $inputs]
+            foreach name $constrained_inputs {
+                foreach {side figure} {max setup min hold} {
+                    if {![dict exists $references $name $figure]} continue
+                    lassign [dict get $references $name $figure] reference clock
+                    set value [expr {$reference - [slack $name $side]}]
+                    puts $table [join [list grid $figure $name $clock $clock_slew $data_slew [format %.3f $value]] \t]
+                }
+            }
+        }
+    }
+    foreach load $load_index {
+        set_load $load [all_outputs]
+        foreach name $outputs {
+            foreach {side figure} {max late min early} {
+                if {![dict exists $references $name $figure]} continue
+                lassign [dict get $references $name $figure] reference clock
+                set value [expr {$reference - [slack $name $side]}]
+                puts $table [join [list grid $figure $name $clock $clock_slew $load [format %.3f $value]] \t]
+                set port [get_ports $name]
+                set slew [expr {$side eq "max" ? max([get_property $port slew_max_rise], [get_property $port slew_max_fall]) \
+                    : min([get_property $port slew_min_rise], [get_property $port slew_min_fall])}]
+                puts $table [join [list grid slew_$figure $name $clock $clock_slew $load [format %.3f $slew]] \t]
+            }
+        }
+    }
+    set_load $routed_load [all_outputs]
+}
+close $table
+file rename -force $output.new $output
