@@ -5,16 +5,17 @@ usage: handoff_check.py REPORT LEVEL CORNER:MIN.lib:MAX.lib:PORTS.tsv:MODE=TIMIN
 
 For each corner, MIN.lib serves the early (hold) analysis and MAX.lib the late (setup) one; a
 view that is one file per corner is given as both. PORTS.tsv and the TIMING.tsv of each mode
-come from scripts/handoff_timing.tcl; their 'routed' rows are the routed level's figures at
-each port (signoff's parasitics, the SDC's derates, no clock uncertainty, each input at the
-slews that the SDC's driver gives it, the SDC's 4 fF load on each output).
+come from scripts/handoff_timing.tcl. Their 'routed' rows are the routed level's figures at
+each port, for each transition at the port, by path (signoff's parasitics, the SDC's derates,
+no clock uncertainty, each input at the slews that the SDC's driver gives it, the SDC's 4 fF
+on each output); their 'probe' rows are the same at transitions and a load between the
+views' index points, so that the tables are held against paths away from the routed point.
 
-The views' tables are read at the routed slews and load and compared with each routed figure
-of each mode: a setup table at the capture clock's early slew and the data's late slew, a hold
-table at the clock's late slew and the data's early slew, each constraint table at the slew of
-its own data transition, clock-to-output at the launching clock's late (or early) slew. Where
-the routed figure is the worse of rise and fall, the view's least safe table is taken, so that
-the comparison can overstate optimism but never hide it. Bounds:
+The views' tables are read at each row's slews and load and compared with its figure, in
+every mode: a setup table at the capture clock's early slew and the data's late slew of its
+transition, a hold table at the clock's late slew and the data's early slew, clock-to-output
+at the launching clock's late (or early) slew and the row's load. Where a view has several
+arcs for one check, its least safe value is taken. Bounds:
   setup, recovery, hold, removal constraint and late clock-to-output: view >= routed - 2 ps
   early clock-to-output: view <= routed + 2 ps
   clock tree path arcs: within 2 ps of the routed early insertion delay (the smallest of the
@@ -252,7 +253,8 @@ def read_ports(path):
 
 
 def read_routed(path):
-    """[(figure, port, clock, ps, clock slews, data slews, far cell, role)]"""
+    """[(row, figure, port, clock, ps, clock slews, data slews, load, far cell, role)]; row is
+    'routed' (the routed conditions) or 'probe' (slews and load off the views' index points)"""
     rows = []
     section = None
     try:
@@ -269,11 +271,12 @@ def read_routed(path):
                 stop(f"{path}: a line before the header: {line!r}")
             if fields[0] == "grid" and len(fields) == 7:
                 continue
-            if fields[0] != "routed" or len(fields) != 9:
+            if fields[0] not in ("routed", "probe") or len(fields) != 10:
                 stop(f"{path}: unparsed line {line!r}")
-            _, figure, port, clock, value, clock_slews, data_slews, cell, role = fields
+            row, figure, port, clock, value, clock_slews, data_slews, load, cell, role = fields
             slews = [[float(v) for v in text.split(",")] if text else [] for text in (clock_slews, data_slews)]
-            rows.append((figure, port, clock, float(value), slews[0], slews[1], cell, role))
+            rows.append((row, figure, port, clock, float(value), slews[0], slews[1],
+                         float(load) if load else None, cell, role))
     return rows
 
 
@@ -338,8 +341,9 @@ def main():
     lines = [
         f"{level}: Liberty views against the routed level's own timing at its ports, every mode, each corner.",
         "Routed: signoff's parasitics, the SDC's derates, no clock uncertainty, inputs at the slews of the SDC's",
-        "driver, 4 fF on outputs. Difference = view - routed, in ps; for setup, hold, recovery and late",
-        "clock-to-output a positive difference is pessimistic, for early clock-to-output a negative one.",
+        "driver, 4 fF on outputs; rows marked (probe) at other transitions and loads (see the timing tables).",
+        "Each figure for each transition at the port. Difference = view - routed, in ps, with the sign turned",
+        "for early clock-to-output, so that a positive difference is pessimistic everywhere.",
         f"Bound: no figure optimistic by more than {BOUND:g} ps; clock tree arcs within {BOUND:g} ps of the routed",
         f"insertion delays. Rows marked estimate rest on a {estimate_cells} model at a path's far end.",
         "",
@@ -373,61 +377,65 @@ def main():
         insertion = {}
         for mode, path in sorted(modes.items()):
             routed = read_routed(path)
-            figures = {row[0] for row in routed}
-            for needed in ("insertion_early", "insertion_late"):
-                if needed not in figures:
-                    fail(f"{corner} {mode}: {path} has no {needed} row")
-            for figure, port, clock, value, clock_slews, data_slews, cell, role in routed:
+            figures = {(row[0], row[1]) for row in routed}
+            for kind in ("routed", "probe"):
+                for needed in ("insertion_early", "insertion_late"):
+                    if (kind, needed) not in figures:
+                        fail(f"{corner} {mode}: {path} has no {kind} {needed} row")
+            for row, figure, port, clock, value, clock_slews, data_slews, load, cell, role in routed:
                 if port not in ports:
                     fail(f"{corner} {mode}: routed figure {figure} of {port}, which is no port")
                     continue
                 estimate = cell == estimate_cells
-                if figure in ("setup", "hold"):
-                    side = "max" if figure == "setup" else "min"
-                    kinds = CONSTRAINTS[figure]
+                base, _, edge = figure.rpartition("_")
+                probe = " (probe)" if row == "probe" else ""
+                if base in ("setup", "hold"):
+                    side = "max" if base == "setup" else "min"
+                    kinds = CONSTRAINTS[base]
                     groups = timing_groups(views[side], port, kinds, clock)
                     if not groups:
-                        fail(f"{corner} {mode}: {port} has a routed {figure} ({role}) against {clock} and no "
+                        fail(f"{corner} {mode}: {port} has a routed {base} ({role}) against {clock} and no "
                              f"{'/'.join(kinds)} arc in the {side} view")
                         continue
-                    # the capture clock's early slew for setup and late slew for hold, the data's
-                    # late slews for setup and early slews for hold, each transition with its table
-                    clock_side, data_side = ("min", "max") if figure == "setup" else ("max", "min")
+                    # the capture clock's early slew for setup and late slew for hold; the data's
+                    # late slew of this transition for setup and its early slew for hold
+                    clock_side, data_side = ("min", "max") if base == "setup" else ("max", "min")
                     points = {f"{edge}_constraint": {"related_pin_transition": slew(clock_slews, clock_side, "rise"),
-                                                     "constrained_pin_transition": slew(data_slews, data_side, edge)}
-                              for edge in ("rise", "fall")}
+                                                     "constrained_pin_transition": slew(data_slews, data_side, edge)}}
                     values = []
                     for group in groups:
                         values += table_values(views[side], group, points)
                     view_value = min(values)
-                    label = figure if role in ("setup", "hold") else f"{role} (as {figure})"
+                    label = base if role in ("setup", "hold") else f"{role} (as {base})"
                     difference = view_value - value
-                    timed.add((figure, port))
-                elif figure in ("late", "early"):
-                    side = "max" if figure == "late" else "min"
+                    timed.add((base, port))
+                elif base in ("late", "early"):
+                    side = "max" if base == "late" else "min"
                     groups = timing_groups(views[side], port, ("rising_edge",), clock)
                     if not groups:
-                        fail(f"{corner} {mode}: {port} has a routed {figure} clock-to-output from {clock} and no "
+                        fail(f"{corner} {mode}: {port} has a routed {base} clock-to-output from {clock} and no "
                              f"rising_edge arc in the {side} view")
                         continue
-                    at = {"input_net_transition": slew(clock_slews, side, "rise"), "total_output_net_capacitance": 4.0}
+                    if load is None:
+                        stop(f"{corner} {mode}: the routed {figure} row of {port} has no load")
+                    at = {"input_net_transition": slew(clock_slews, side, "rise"), "total_output_net_capacitance": load}
                     values = []
                     for group in groups:
-                        values += table_values(views[side], group, {"cell_rise": at, "cell_fall": at})
-                    view_value = min(values) if figure == "late" else max(values)
-                    label = f"clock-to-output, {figure}"
-                    difference = view_value - value if figure == "late" else value - view_value
-                    timed.add((figure, port))
+                        values += table_values(views[side], group, {f"cell_{edge}": at})
+                    view_value = min(values) if base == "late" else max(values)
+                    label = f"clock-to-output, {base}"
+                    difference = view_value - value if base == "late" else value - view_value
+                    timed.add((base, port))
                 elif figure.startswith("insertion_"):
-                    kind, edge = ("min", "early") if "early" in figure else ("max", "late")
+                    kind = "min" if "early" in figure else "max"
                     table_name = "cell_fall" if figure.endswith("_fall") else "cell_rise"
                     at = {"input_net_transition": slew(clock_slews, kind, "fall" if figure.endswith("_fall") else "rise")}
-                    insertion.setdefault((port, figure), []).append((value, mode, at, table_name, kind))
+                    insertion.setdefault((port, figure, row), []).append((value, mode, at, table_name, kind))
                     continue
                 else:
                     fail(f"{corner} {mode}: unknown routed figure {figure}")
                     continue
-                rows[(port_group(level, port, cell), label, estimate)].append((difference, port, mode))
+                rows[(port_group(level, port, cell), label + probe, estimate)].append((difference, port, mode))
         # arcs without a routed figure, and the order of the clock tree arcs
         for side, view in views.items():
             for pin, (direction, groups) in view.pins.items():
@@ -470,10 +478,11 @@ def main():
             if worst[0] < -BOUND:
                 fail(f"{corner}: {group} {label} is optimistic by {-worst[0]:.1f} ps at {worst[1]} ({worst[2]})")
         # the clock tree arcs against the earliest and the latest insertion over the modes
-        for (port, figure), values in sorted(insertion.items()):
+        for (port, figure, row), values in sorted(insertion.items()):
             pick = min if "early" in figure else max
             value, mode, at, table_name, kind = pick(values)
             label = figure.replace("insertion_", "insertion ").replace("_fall", ", fall")
+            label += " (probe)" if row == "probe" else ""
             for side, view in views.items():
                 groups = timing_groups(view, port, (f"{kind}_clock_tree_path",), port)
                 if len(groups) != 1:

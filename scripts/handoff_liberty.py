@@ -21,8 +21,11 @@ CORNERS = {
     "typ": ("TT", 0.70, 25),
     "fast": ("FF", 0.77, 0),
 }
-LARGER = {"setup", "hold", "late", "slew_late", "insertion_late", "insertion_late_fall"}
-SMALLER = {"early", "slew_early", "insertion_early", "insertion_early_fall"}
+EDGES = ("rise", "fall")
+LARGER = {f"{figure}_{edge}" for figure in ("setup", "hold", "late", "slew_late") for edge in EDGES} | \
+    {"insertion_late", "insertion_late_fall"}
+SMALLER = {f"{figure}_{edge}" for figure in ("early", "slew_early") for edge in EDGES} | \
+    {"insertion_early", "insertion_early_fall"}
 CONSTRAINT_TYPES = {"setup": "setup_rising", "recovery": "recovery_rising",
                     "hold": "hold_rising", "removal": "removal_rising"}
 MAX_TRANSITION = 320
@@ -70,9 +73,10 @@ def read_timing(path):
                 continue
             if section is None:
                 fail(f"{path}: a line before the header: {line!r}")
-            if fields[0] == "routed" and len(fields) == 9:
-                _, figure, port, clock, _, _, _, _, role = fields
-                routed[(figure, port)] = (clock, role)
+            if fields[0] in ("routed", "probe") and len(fields) == 10:
+                _, figure, port, clock, _, _, _, _, _, role = fields
+                if fields[0] == "routed":
+                    routed[(figure, port)] = (clock, role)
             elif fields[0] == "grid" and len(fields) == 7:
                 _, figure, port, clock, clock_slew, index, value = fields
                 grid[(figure, port)][(float(clock_slew), float(index) if index else None)] = float(value)
@@ -95,7 +99,7 @@ def merge(modes):
         for key, points in grid.items():
             figure = key[0]
             clock = clocks[key]
-            role = routed.get(key, (clock, ""))[1] if figure in ("setup", "hold") else ""
+            role = routed.get(key, (clock, ""))[1] if figure.split("_")[0] in ("setup", "hold") else ""
             if key in arcs:
                 if arcs[key][0] != clock:
                     fail(f"{key[1]}: {figure} against {arcs[key][0]} in one mode and {clock} in {mode}")
@@ -220,6 +224,21 @@ def write_library(path, level, corner, kind, area, ports, arcs, roles, clock_fir
         arcs_of[port].append((figure, clock, points))
     clock_names = {port for (figure, port) in arcs if figure.startswith("insertion")}
 
+    def max_capacitance(port):
+        """the largest load at which the output's late transition stays within the limit, at
+        most the last index point"""
+        slews = [arcs[(f"slew_late_{edge}", port)][1] for edge in EDGES if (f"slew_late_{edge}", port) in arcs]
+        if not slews:
+            return load_second[-1]
+        worst = [max(points[(clock, load)] for points in slews for clock in clock_first) for load in load_second]
+        if worst[0] > MAX_TRANSITION:
+            fail(f"{port}: the transition exceeds {MAX_TRANSITION} ps at the smallest load")
+        for low in range(len(load_second) - 1):
+            if worst[low + 1] > MAX_TRANSITION:
+                fraction = (MAX_TRANSITION - worst[low]) / (worst[low + 1] - worst[low])
+                return load_second[low] + fraction * (load_second[low + 1] - load_second[low])
+        return load_second[-1]
+
     def pin_lines(port, indent):
         pad = " " * indent
         direction, capacitance = ports[port]
@@ -228,7 +247,7 @@ def write_library(path, level, corner, kind, area, ports, arcs, roles, clock_fir
         if direction == "input":
             lines += [f"{pad}  capacitance : {capacitance:.4f};", f"{pad}  max_transition : {MAX_TRANSITION};"]
         else:
-            lines += [f"{pad}  max_capacitance : {number(load_second[-1])};"]
+            lines += [f"{pad}  max_capacitance : {max_capacitance(port):.3f};"]
         figures = {figure: (clock, points) for figure, clock, points in arcs_of.get(port, [])}
         if port in clock_names:
             lines.append(f"{pad}  clock : true;")
@@ -240,26 +259,38 @@ def write_library(path, level, corner, kind, area, ports, arcs, roles, clock_fir
                 lines += table("cell_rise", "insertion_template", rise[1], clock_first, [], indent + 4)
                 lines += table("cell_fall", "insertion_template", fall[1], clock_first, [], indent + 4)
                 lines.append(f"{pad}  }}")
+        # a constraint table for each transition of the data that has a path
         for figure in ("setup", "hold"):
-            if figure not in figures:
+            edges = [edge for edge in EDGES if f"{figure}_{edge}" in figures]
+            if not edges:
                 continue
-            clock, points = figures[figure]
-            kind_name = CONSTRAINT_TYPES.get(roles[(figure, port)])
+            clocks = {figures[f"{figure}_{edge}"][0] for edge in edges}
+            kinds = {roles[(f"{figure}_{edge}", port)] for edge in edges}
+            if len(clocks) != 1 or len(kinds) != 1:
+                fail(f"{port}: {figure} against {sorted(clocks)} as {sorted(kinds)} checks")
+            kind_name = CONSTRAINT_TYPES.get(kinds.pop())
             if kind_name is None:
-                fail(f"{port}: {figure} is a {roles[(figure, port)]} check")
-            lines += [f"{pad}  timing () {{", f'{pad}    related_pin : "{clock}";', f"{pad}    timing_type : {kind_name};"]
-            lines += table("rise_constraint", "constraint_template", points, clock_first, data_second, indent + 4)
-            lines += table("fall_constraint", "constraint_template", points, clock_first, data_second, indent + 4)
+                fail(f"{port}: {figure} is no setup, hold, recovery or removal check")
+            lines += [f"{pad}  timing () {{", f'{pad}    related_pin : "{clocks.pop()}";',
+                      f"{pad}    timing_type : {kind_name};"]
+            for edge in edges:
+                lines += table(f"{edge}_constraint", "constraint_template", figures[f"{figure}_{edge}"][1],
+                               clock_first, data_second, indent + 4)
             lines.append(f"{pad}  }}")
+        # clock-to-output and transition for each transition of the output
         side = "early" if early else "late"
-        if side in figures:
-            clock, points = figures[side]
-            slews = figures[f"slew_{side}"][1]
-            lines += [f"{pad}  timing () {{", f'{pad}    related_pin : "{clock}";', f"{pad}    timing_type : rising_edge;",
-                      f"{pad}    timing_sense : non_unate;"]
-            for table_name, values in (("cell_rise", points), ("cell_fall", points),
-                                       ("rise_transition", slews), ("fall_transition", slews)):
-                lines += table(table_name, "delay_template", values, clock_first, load_second, indent + 4)
+        edges = [edge for edge in EDGES if f"{side}_{edge}" in figures]
+        if edges:
+            clocks = {figures[f"{side}_{edge}"][0] for edge in edges}
+            if len(clocks) != 1:
+                fail(f"{port}: {side} clock-to-output from {sorted(clocks)}")
+            lines += [f"{pad}  timing () {{", f'{pad}    related_pin : "{clocks.pop()}";',
+                      f"{pad}    timing_type : rising_edge;", f"{pad}    timing_sense : non_unate;"]
+            for edge in edges:
+                lines += table(f"cell_{edge}", "delay_template", figures[f"{side}_{edge}"][1], clock_first,
+                               load_second, indent + 4)
+                lines += table(f"{edge}_transition", "delay_template", figures[f"slew_{side}_{edge}"][1],
+                               clock_first, load_second, indent + 4)
             lines.append(f"{pad}  }}")
         lines.append(f"{pad}}}")
         return lines
@@ -302,11 +333,11 @@ def main():
             clock_first = first
         if first != clock_first:
             fail(f"{port}: other clock transitions")
-        if figure in ("setup", "hold"):
+        if figure.split("_")[0] in ("setup", "hold"):
             data_second = data_second or second
             if second != data_second:
                 fail(f"{port}: other data transitions")
-        elif figure in ("late", "early", "slew_late", "slew_early"):
+        elif not figure.startswith("insertion"):
             load_second = load_second or second
             if second != load_second:
                 fail(f"{port}: other loads")

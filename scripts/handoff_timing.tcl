@@ -19,19 +19,23 @@
 # is driven by its transition instead of a driving cell, so that each figure counts from the
 # pin, as a Liberty arc does. The user's own driver into the pin's capacitance is the user's.
 #
-# Figures, in ps, for each port against the clock that times it:
+# Figures, in ps, for each port against the clock that times it, for each transition (rise,
+# fall) at the port:
 #   setup, hold       input constraint at the port: port-to-register delay less the capture
 #                     clock's latency from its port, plus the library check (setup), or the
 #                     capture clock's latency plus the library check less the delay (hold);
 #                     recovery checks of the resets are counted as setup
 #   late, early       output arrival after the launching clock's edge at its port (clock-to-output)
-#   slew_late, slew_early   transition at the output port
-#   insertion_early, insertion_late   the clock's smallest and largest latency to its sinks
-# Rows 'routed' hold the figures at the routed conditions (each input at the slews that the
-# SDC's BUFx4 gives it, 4 fF on each output), the far cell of the path and the slews used;
-# rows 'grid' hold the figures on the views' index points. The grid comes from the ports'
-# worst slack, with each port's reference (slack plus figure) taken at the routed point,
-# where every enumerated path of the port must share it.
+#   slew_late, slew_early   transition at the output port (grid only)
+#   insertion_early, insertion_late (_fall)   the clock's smallest and largest latency to its
+#                     sinks for a rising (falling) edge at its port
+# Rows 'routed' hold the figures by path at the routed conditions (each input at the slews that
+# the SDC's BUFx4 gives it, the SDC's 4 fF on each output) with the far cell of the path, the
+# clock's and the port's slews (max rise, max fall, min rise, min fall) and the load; rows
+# 'probe' the same at transitions and a load between the views' index points; rows 'grid' the
+# figures on the index points. The grid comes from the ports' worst slack of each transition,
+# with each port's reference (the slack plus or less the figure) taken by path, where every
+# enumerated path of the port must share it.
 source [file join [file dirname [info script]] handoff_libraries.tcl]
 
 set level $::env(HANDOFF_LEVEL)
@@ -45,6 +49,10 @@ set clock_index {5 20 50 100}
 set data_index {5 20 50 100 200 320}
 set load_index {0.5 2 4 8 16 32}
 set routed_load 4
+# the probe: clock and data transitions and a load between the index points
+set probe_clock 35
+set probe_data 70
+set probe_load 11
 
 read_corner_libraries $corner
 if {$level eq "leshan_eq"} {
@@ -185,8 +193,6 @@ proc routed_slews {ports} {
         set_input_transition -fall -min $min_fall $port
     }
 }
-routed_slews [concat $inputs $clock_ports]
-set_load $routed_load [all_outputs]
 
 proc pin_cell {pin} {
     if {[$pin is_top_level_port]} {
@@ -195,85 +201,128 @@ proc pin_cell {pin} {
     return [get_name [[$pin instance] cell]]
 }
 
-proc slack {name side} {
-    return [get_property [get_ports $name] slack_$side]
+# A figure is the port's reference less its worst slack for one transition at the port
+# (setup, hold, late) or the reference plus that slack (early). The reference is the
+# same for every path of the port, which the routed point checks.
+set sign {setup -1 hold -1 late -1 early 1}
+proc figure_from_slack {name figure edge} {
+    lassign [dict get $::references $name $figure] reference clock
+    set side [expr {$figure in {setup late} ? "max" : "min"}]
+    set slack [get_property [get_ports $name] slack_${side}_$edge]
+    if {abs($slack) > 1e6} {
+        return ""
+    }
+    return [expr {$reference + [dict get $::sign $figure] * $slack}]
 }
 
-puts $table [join {row figure port clock ps clock_slews data_slews far_cell role} \t]
-
-# inputs at the routed point; the reference of each port and side
+# Measure every port at the present slews and loads by its paths, and write one row for
+# each port, figure and transition; the first call sets each port's reference.
 set references {}
-foreach name $inputs {
-    foreach {side figure} {max setup min hold} {
-        set path_ends [find_timing_paths -from [get_ports $name] -path_delay $side -sort_by_slack \
-            -group_path_count 20 -endpoint_path_count 1]
-        set path_ends [lsearch -all -inline -not -exact $path_ends ""]
-        if {![llength $path_ends] || [[lindex $path_ends 0] is_unconstrained]} continue
-        set worst [lindex $path_ends 0]
-        set reference ""
-        set best ""
-        foreach path_end $path_ends {
-            if {[$path_end is_unconstrained]} continue
-            set path [$path_end path]
-            set delay [expr {[$path_end data_arrival_time] - [[$path start_path] arrival]}]
-            set latency [$path_end target_clk_delay]
-            set check [$path_end margin]
-            set margin [expr {$side eq "max" ? $delay - $latency + $check : $latency - $delay + $check}]
-            set this [expr {($margin + [$path_end slack]) * 1e12}]
-            if {![regexp { \^ \(clock prop\)} [[$path_end target_clk_path] tag]]} {
-                fail "$mode: $name is captured on no rising clock edge ([[$path_end target_clk_path] tag])"
-            }
-            if {$reference eq ""} {
-                set reference $this
-                set best [expr {$margin * 1e12}]
-                set clock [get_name [$path_end target_clk]]
-                set cell [pin_cell [$path_end pin]]
-                set role [$path_end check_role]
-            } elseif {abs($this - $reference) > 0.01} {
-                fail "$mode: $name has paths of different references ($reference and $this ps) for $figure"
-            } elseif {[get_name [$path_end target_clk]] ne $clock} {
-                fail "$mode: $name is timed against two clocks for $figure"
+proc measure {row load} {
+    upvar #0 table table
+    foreach name $::inputs {
+        foreach {side figure} {max setup min hold} {
+            foreach edge {rise fall} {
+                set path_ends [find_timing_paths -${edge}_from [get_ports $name] -path_delay $side \
+                    -sort_by_slack -group_path_count 20 -endpoint_path_count 1]
+                set path_ends [lsearch -all -inline -not -exact $path_ends ""]
+                if {![llength $path_ends] || [[lindex $path_ends 0] is_unconstrained]} continue
+                set reference ""
+                foreach path_end $path_ends {
+                    if {[$path_end is_unconstrained]} continue
+                    set path [$path_end path]
+                    if {![regexp { \^ \(clock prop\)} [[$path_end target_clk_path] tag]]} {
+                        fail "$::mode: $name is captured on no rising clock edge ([[$path_end target_clk_path] tag])"
+                    }
+                    set delay [expr {[$path_end data_arrival_time] - [[$path start_path] arrival]}]
+                    set latency [$path_end target_clk_delay]
+                    set check [$path_end margin]
+                    set margin [expr {$side eq "max" ? $delay - $latency + $check : $latency - $delay + $check}]
+                    set this [expr {($margin + [$path_end slack]) * 1e12}]
+                    if {$reference eq ""} {
+                        set reference $this
+                        set value [expr {$margin * 1e12}]
+                        set clock [get_name [$path_end target_clk]]
+                        set cell [pin_cell [$path_end pin]]
+                        set role [$path_end check_role]
+                    } elseif {abs($this - $reference) > 0.01} {
+                        fail "$::mode: $name has paths of different references ($reference and $this ps) for $figure"
+                    } elseif {[get_name [$path_end target_clk]] ne $clock} {
+                        fail "$::mode: $name is timed against two clocks for $figure"
+                    }
+                }
+                # the path ends are not used after this
+                set slack [get_property [get_ports $name] slack_${side}_$edge]
+                if {abs($reference - $value - $slack) > 0.01} {
+                    fail "$::mode: $name: port slack $slack ps, path slack [expr {$reference - $value}] ps ($edge)"
+                }
+                if {[dict exists $::references $name $figure]} {
+                    lassign [dict get $::references $name $figure] known known_clock
+                    if {abs($known - $reference) > 0.01 || $known_clock ne $clock} {
+                        fail "$::mode: $name has the reference $reference ps for $figure here and $known ps before"
+                    }
+                } else {
+                    dict set ::references $name $figure [list $reference $clock]
+                }
+                set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+                puts $table [join [list $row ${figure}_$edge $name $clock [format %.3f $value] \
+                    [port_slews $clock_port] [port_slews $name] "" $cell $role] \t]
             }
         }
-        set vertex_slack [slack $name $side]
-        if {abs($reference - $best - $vertex_slack) > 0.01} {
-            fail "$mode: $name: port slack $vertex_slack ps, path slack [expr {$reference - $best}] ps"
+    }
+    # outputs: arrival from the launching edge, at time 0 for every clock
+    foreach name $::outputs {
+        foreach {side figure} {max late min early} {
+            foreach edge {rise fall} {
+                set path_end [lindex [find_timing_paths -${edge}_to [get_ports $name] -path_delay $side \
+                    -sort_by_slack -group_path_count 1] 0]
+                if {$path_end eq "" || [$path_end is_unconstrained]} continue
+                set path [$path_end path]
+                if {![regexp {(\S+) \^ clk_src} [$path tag] -> clock] || [get_name [$path_end target_clk]] ne $clock} {
+                    fail "$::mode: $name is launched by no rising clock edge ([$path tag])"
+                }
+                set start [[$path start_path] pin]
+                if {[$start is_top_level_port]} {
+                    fail "$::mode: $name is reached from the input [get_full_name $start] through logic alone"
+                }
+                set value [expr {[$path_end data_arrival_time] * 1e12}]
+                set path_slack [expr {[$path_end slack] * 1e12}]
+                set reference [expr {$value - [dict get $::sign $figure] * $path_slack}]
+                set cell [pin_cell $start]
+                # the path end is not used after this
+                set slack [get_property [get_ports $name] slack_${side}_$edge]
+                if {abs($path_slack - $slack) > 0.01} {
+                    fail "$::mode: $name: port slack $slack ps, path slack $path_slack ps ($edge)"
+                }
+                if {[dict exists $::references $name $figure]} {
+                    lassign [dict get $::references $name $figure] known known_clock
+                    if {abs($known - $reference) > 0.01 || $known_clock ne $clock} {
+                        fail "$::mode: $name has the reference $reference ps for $figure here and $known ps before"
+                    }
+                } else {
+                    dict set ::references $name $figure [list $reference $clock]
+                }
+                set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+                puts $table [join [list $row ${figure}_$edge $name $clock [format %.3f $value] \
+                    [port_slews $clock_port] "" $load $cell output] \t]
+            }
         }
-        dict set references $name $figure [list $reference $clock]
-        set clock_port [lindex [get_property [get_clocks $clock] sources] 0]
-        puts $table [join [list routed $figure $name $clock [format %.3f $best] \
-            [join [dict get $slews [get_full_name $clock_port]] ,] [join [dict get $slews $name] ,] $cell $role] \t]
+    }
+    foreach clock $::clocks {
+        set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+        foreach figure {insertion_early insertion_late insertion_early_fall insertion_late_fall} \
+                value [latencies $clock] {
+            puts $table [join [list $row $figure $clock $clock $value [port_slews $clock_port] "" "" "" ""] \t]
+        }
     }
 }
 
-# outputs: arrival from the launching edge, at time 0 for every clock
-foreach name $outputs {
-    foreach {side figure} {max late min early} {
-        set path_end [lindex [find_timing_paths -to [get_ports $name] -path_delay $side -sort_by_slack \
-            -group_path_count 1] 0]
-        if {$path_end eq "" || [$path_end is_unconstrained]} continue
-        set path [$path_end path]
-        if {![regexp {(\S+) \^ clk_src} [$path tag] -> clock] || [get_name [$path_end target_clk]] ne $clock} {
-            fail "$mode: $name is launched by no rising clock edge ([$path tag])"
-        }
-        set start [[$path start_path] pin]
-        if {[$start is_top_level_port]} {
-            fail "$mode: $name is reached from the input [get_full_name $start] through logic alone"
-        }
-        set arrival [expr {[$path_end data_arrival_time] * 1e12}]
-        set reference [expr {$arrival + [$path_end slack] * 1e12}]
-        set cell [pin_cell $start]
-        # the path ends are not used after the port's slack is read
-        set vertex_slack [slack $name $side]
-        if {abs($reference - $arrival - $vertex_slack) > 0.01} {
-            fail "$mode: $name: port slack $vertex_slack ps, path slack [expr {$reference - $arrival}] ps"
-        }
-        dict set references $name $figure [list $reference $clock]
-        set clock_port [lindex [get_property [get_clocks $clock] sources] 0]
-        puts $table [join [list routed $figure $name $clock [format %.3f $arrival] \
-            [join [dict get $slews [get_full_name $clock_port]] ,] "" \
-            $cell output] \t]
-    }
+# a port's present slews: max rise, max fall, min rise, min fall
+proc port_slews {name} {
+    set port [get_ports $name]
+    return [join [lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+        format %.3f [get_property $port $property]
+    }] ,]
 }
 
 proc latencies {clock} {
@@ -288,58 +337,83 @@ proc latencies {clock} {
 }
 
 set clocks [lmap clock [all_clocks] {get_name $clock}]
-foreach clock $clocks {
-    set clock_port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-    foreach figure {insertion_early insertion_late insertion_early_fall insertion_late_fall} value [latencies $clock] {
-        puts $table [join [list routed $figure $clock $clock $value [join [dict get $slews $clock_port] ,] \
-            "" "" ""] \t]
-    }
+puts $table [join {row figure port clock ps clock_slews data_slews load far_cell role} \t]
+
+# the routed point: each input at its driver's slews, the SDC's load on each output
+routed_slews [concat $inputs $clock_ports]
+set_load $routed_load [all_outputs]
+measure routed $routed_load
+
+# OpenSTA keeps a net's reduced parasitics, made with the port's load at the time, when the
+# load changes later: another set_load leaves the delays at the old load or drops the wire
+# altogether. Each new load on the outputs therefore reads the parasitics again.
+proc output_load {load} {
+    set_load $load [all_outputs]
+    read_spef $::env(HANDOFF_SPEF)
 }
 
-# the grid: figure = reference less the port's worst slack (outputs: arrival)
+# a probe off the index points, to hold the tables against paths away from the routed point
+set_input_transition $probe_clock [get_ports $clock_ports]
+set_input_transition $probe_data [get_ports $inputs]
+output_load $probe_load
+measure probe $probe_load
+
+# the grid
 puts $table [join {row figure port clock clock_slew index ps} \t]
-set constrained_inputs {}
-foreach name $inputs {
+set constrained {}
+foreach name [concat $inputs $outputs] {
     if {[dict exists $references $name]} {
-        lappend constrained_inputs $name
+        lappend constrained $name
     }
 }
+# clocks and inputs at the routed load
+output_load $routed_load
 foreach clock_slew $clock_index {
     set_input_transition $clock_slew [get_ports $clock_ports]
     foreach clock $clocks {
-        foreach figure {insertion_early insertion_late insertion_early_fall insertion_late_fall} value [latencies $clock] {
+        foreach figure {insertion_early insertion_late insertion_early_fall insertion_late_fall} \
+                value [latencies $clock] {
             puts $table [join [list grid $figure $clock $clock $clock_slew "" $value] \t]
         }
     }
     if {[llength $inputs]} {
         foreach data_slew $data_index {
             set_input_transition $data_slew [get_ports $inputs]
-            foreach name $constrained_inputs {
-                foreach {side figure} {max setup min hold} {
+            foreach name $constrained {
+                foreach figure {setup hold} {
                     if {![dict exists $references $name $figure]} continue
-                    lassign [dict get $references $name $figure] reference clock
-                    set value [expr {$reference - [slack $name $side]}]
-                    puts $table [join [list grid $figure $name $clock $clock_slew $data_slew [format %.3f $value]] \t]
+                    set clock [lindex [dict get $references $name $figure] 1]
+                    foreach edge {rise fall} {
+                        set value [figure_from_slack $name $figure $edge]
+                        if {$value eq ""} continue
+                        puts $table [join [list grid ${figure}_$edge $name $clock $clock_slew $data_slew \
+                            [format %.3f $value]] \t]
+                    }
                 }
             }
         }
     }
-    foreach load $load_index {
-        set_load $load [all_outputs]
+}
+# outputs, one reading of the parasitics for each load
+foreach load $load_index {
+    output_load $load
+    foreach clock_slew $clock_index {
+        set_input_transition $clock_slew [get_ports $clock_ports]
         foreach name $outputs {
             foreach {side figure} {max late min early} {
                 if {![dict exists $references $name $figure]} continue
-                lassign [dict get $references $name $figure] reference clock
-                set value [expr {$reference - [slack $name $side]}]
-                puts $table [join [list grid $figure $name $clock $clock_slew $load [format %.3f $value]] \t]
+                set clock [lindex [dict get $references $name $figure] 1]
                 set port [get_ports $name]
-                set slew [expr {$side eq "max" ? max([get_property $port slew_max_rise], [get_property $port slew_max_fall]) \
-                    : min([get_property $port slew_min_rise], [get_property $port slew_min_fall])}]
-                puts $table [join [list grid slew_$figure $name $clock $clock_slew $load [format %.3f $slew]] \t]
+                foreach edge {rise fall} {
+                    set value [figure_from_slack $name $figure $edge]
+                    if {$value eq ""} continue
+                    puts $table [join [list grid ${figure}_$edge $name $clock $clock_slew $load [format %.3f $value]] \t]
+                    puts $table [join [list grid slew_${figure}_$edge $name $clock $clock_slew $load \
+                        [format %.3f [get_property $port slew_${side}_$edge]]] \t]
+                }
             }
         }
     }
-    set_load $routed_load [all_outputs]
 }
 close $table
 file rename -force $output.new $output

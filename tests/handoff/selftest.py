@@ -47,17 +47,27 @@ FIGURES = {
 }
 
 
-def timing_table(mode, shift_ps=0.0):
+def timing_table(mode):
+    """routed and probe rows by transition, and the grid, of one mode; shift has a later clock tree"""
     extra = 5.0 if mode == "shift" else 0.0
-    routed = ["row\tfigure\tport\tclock\tps\tclock_slews\tdata_slews\tfar_cell\trole"]
-    for port in ("a[0]", "a[1]"):
-        routed.append(f"routed\tsetup\t{port}\tclk\t{FIGURES['setup'](11.5, 13.0) + shift_ps:.3f}\t{SLEWS}\t{SLEWS}\tDFF\tsetup")
-        routed.append(f"routed\thold\t{port}\tclk\t{FIGURES['hold'](12.0, 11.5):.3f}\t{SLEWS}\t{SLEWS}\tDFF\thold")
-    routed.append(f"routed\tlate\ty\tclk\t{FIGURES['late'](12.0, 4):.3f}\t{SLEWS}\t\tDFF\toutput")
-    routed.append(f"routed\tearly\ty\tclk\t{FIGURES['early'](11.5, 4):.3f}\t{SLEWS}\t\tDFF\toutput")
-    for figure, value in (("insertion_early", 200 + 0.3 * 11.5), ("insertion_late", 240 + extra + 0.3 * 12.0),
-                          ("insertion_early_fall", 210 + 0.3 * 12.5), ("insertion_late_fall", 250 + 0.3 * 13.0)):
-        routed.append(f"routed\t{figure}\tclk\tclk\t{value:.3f}\t{SLEWS}\t\t\t")
+    rows = ["row\tfigure\tport\tclock\tps\tclock_slews\tdata_slews\tload\tfar_cell\trole"]
+    for row, slews, load in (("routed", SLEWS, 4.0), ("probe", "35.000,35.000,35.000,35.000", 11.0)):
+        clock_max, clock_min = float(slews.split(",")[0]), float(slews.split(",")[2])
+        data = [float(v) for v in slews.split(",")]
+        for port in ("a[0]", "a[1]"):
+            for edge, late, early in (("rise", data[0], data[2]), ("fall", data[1], data[3])):
+                rows.append(f"{row}\tsetup_{edge}\t{port}\tclk\t{FIGURES['setup'](clock_min, late):.3f}\t{slews}\t"
+                            f"{slews}\t\tDFF\tsetup")
+                rows.append(f"{row}\thold_{edge}\t{port}\tclk\t{FIGURES['hold'](clock_max, early):.3f}\t{slews}\t"
+                            f"{slews}\t\tDFF\thold")
+        for edge in ("rise", "fall"):
+            rows.append(f"{row}\tlate_{edge}\ty\tclk\t{FIGURES['late'](clock_max, load):.3f}\t{slews}\t\t{load}\tDFF\toutput")
+            rows.append(f"{row}\tearly_{edge}\ty\tclk\t{FIGURES['early'](clock_min, load):.3f}\t{slews}\t\t{load}\tDFF\t"
+                        "output")
+        fall_max, fall_min = float(slews.split(",")[1]), float(slews.split(",")[3])
+        for figure, value in (("insertion_early", 200 + 0.3 * clock_min), ("insertion_late", 240 + extra + 0.3 * clock_max),
+                              ("insertion_early_fall", 210 + 0.3 * fall_min), ("insertion_late_fall", 250 + 0.3 * fall_max)):
+            rows.append(f"{row}\t{figure}\tclk\tclk\t{value:.3f}\t{slews}\t\t\t\t")
     grid = ["row\tfigure\tport\tclock\tclock_slew\tindex\tps"]
     for c in CLOCK:
         for figure, base in (("insertion_early", 200), ("insertion_late", 240 + extra),
@@ -66,21 +76,23 @@ def timing_table(mode, shift_ps=0.0):
         for d in DATA:
             for port in ("a[0]", "a[1]"):
                 for figure in ("setup", "hold"):
-                    grid.append(f"grid\t{figure}\t{port}\tclk\t{c}\t{d}\t{FIGURES[figure](c, d):.3f}")
+                    for edge in ("rise", "fall"):
+                        grid.append(f"grid\t{figure}_{edge}\t{port}\tclk\t{c}\t{d}\t{FIGURES[figure](c, d):.3f}")
         for load in LOAD:
             for figure in ("late", "early", "slew_late", "slew_early"):
-                grid.append(f"grid\t{figure}\ty\tclk\t{c}\t{load}\t{FIGURES[figure](c, load):.3f}")
-    return "\n".join(routed + grid) + "\n"
+                for edge in ("rise", "fall"):
+                    grid.append(f"grid\t{figure}_{edge}\ty\tclk\t{c}\t{load}\t{FIGURES[figure](c, load):.3f}")
+    return "\n".join(rows + grid) + "\n"
 
 
-def build(folder, shift_ps=0.0):
+def build(folder):
     for corner in CORNERS:
         os.makedirs(os.path.join(folder, corner), exist_ok=True)
         with open(os.path.join(folder, corner, "ports.tsv"), "w") as handle:
             handle.write(ports_table())
         for mode in MODES:
             with open(os.path.join(folder, corner, f"{mode}.tsv"), "w") as handle:
-                handle.write(timing_table(mode, shift_ps if corner == "typ" and mode == "func" else 0.0))
+                handle.write(timing_table(mode))
         subprocess.run([sys.executable, WRITER, "demo", corner, os.path.join(folder, corner, "ports.tsv"),
                         os.path.join(folder, f"demo_{corner}_min.lib"), os.path.join(folder, f"demo_{corner}_max.lib")]
                        + [f"{mode}={os.path.join(folder, corner, mode + '.tsv')}" for mode in MODES], check=True)
@@ -116,9 +128,9 @@ def main():
         if code != 0 or "view check of demo PASS" not in text:
             misses.append("the check fails on clean views:\n" + text)
 
-        def bad(name, expect, change, corners=CORNERS, shift_ps=0.0):
+        def bad(name, expect, change, corners=CORNERS):
             folder = os.path.join(root, name)
-            build(folder, shift_ps)
+            build(folder)
             change(folder)
             code, text = run_check(folder, arguments(folder, corners))
             caught = code == 1 and re.search(expect, text) is not None
@@ -128,9 +140,14 @@ def main():
 
         # a routed setup 3 ps above the grid that the view was written from
         setup = FIGURES["setup"](11.5, 13.0)
-        bad("optimistic_setup", r"setup is optimistic by 3\.\d ps at a\[1\]", lambda f: edit(
-            os.path.join(f, "typ", "func.tsv"), f"routed\tsetup\ta[1]\tclk\t{setup:.3f}\t",
-            f"routed\tsetup\ta[1]\tclk\t{setup + 3:.3f}\t"))
+        bad("optimistic_setup", r"setup is optimistic by 3\.0 ps at a\[1\]", lambda f: edit(
+            os.path.join(f, "typ", "func.tsv"), f"routed\tsetup_fall\ta[1]\tclk\t{setup:.3f}\t",
+            f"routed\tsetup_fall\ta[1]\tclk\t{setup + 3:.3f}\t"))
+        # an early clock-to-output 3 ps below the view at the probe only (a wrong slope)
+        early = FIGURES["early"](35.0, 11.0)
+        bad("optimistic_probe", r"clock-to-output, early \(probe\) is optimistic by 3\.0 ps at y", lambda f: edit(
+            os.path.join(f, "fast", "bist.tsv"), f"probe\tearly_rise\ty\tclk\t{early:.3f}\t",
+            f"probe\tearly_rise\ty\tclk\t{early - 3:.3f}\t"))
         # the latest routed insertion 3 ps above the clock tree arc
         bad("insertion_off", r"clk insertion late is 248\.6 ps in the view and 251\.6 ps routed", lambda f: edit(
             os.path.join(f, "slow", "shift.tsv"), "routed\tinsertion_late\tclk\tclk\t248.600",
@@ -142,11 +159,11 @@ def main():
         bad("missing_corner", r"no views or routed tables for the corner typ", lambda f: None,
             corners=("slow", "fast"))
         # a report line left out: the routed early insertion of one mode
-        bad("missing_line", r"has no insertion_early row", lambda f: edit(
+        bad("missing_line", r"has no routed insertion_early row", lambda f: edit(
             os.path.join(f, "fast", "bist.tsv"), "routed\tinsertion_early\t", "routed\tinsertion_earlyX\t"))
         # an unparsed line
         bad("unparsed_line", r"unparsed line", lambda f: edit(
-            os.path.join(f, "slow", "shift.tsv"), "routed\tlate\ty\t", "routed\tlate\ty\tclk\t1\t"))
+            os.path.join(f, "slow", "shift.tsv"), "routed\tlate_rise\ty\t", "routed\tlate_rise\ty\tclk\t1\t"))
         # a supply as a signal pin
         bad("supply_signal", r"VDD is no primary_power pg_pin", lambda f: edit(
             os.path.join(f, "demo_slow_max.lib"), "pg_pin (VDD) {", "pin (VDD) {"))
