@@ -402,6 +402,12 @@ def main():
                     clock_side, data_side = ("min", "max") if base == "setup" else ("max", "min")
                     points = {f"{edge}_constraint": {"related_pin_transition": slew(clock_slews, clock_side, "rise"),
                                                      "constrained_pin_transition": slew(data_slews, data_side, edge)}}
+                    groups = [group for group in groups if any(child.kind == f"{edge}_constraint"
+                                                                   for child in group.groups)]
+                    if not groups:
+                        fail(f"{corner} {mode}: {port} has a routed {figure} ({role}) against {clock} and no "
+                             f"{edge}_constraint table in the {side} view")
+                        continue
                     values = []
                     for group in groups:
                         values += table_values(views[side], group, points)
@@ -419,6 +425,11 @@ def main():
                     if load is None:
                         stop(f"{corner} {mode}: the routed {figure} row of {port} has no load")
                     at = {"input_net_transition": slew(clock_slews, side, "rise"), "total_output_net_capacitance": load}
+                    groups = [group for group in groups if any(child.kind == f"cell_{edge}" for child in group.groups)]
+                    if not groups:
+                        fail(f"{corner} {mode}: {port} has a routed {figure} clock-to-output and no cell_{edge} table "
+                             f"in the {side} view")
+                        continue
                     values = []
                     for group in groups:
                         values += table_values(views[side], group, {f"cell_{edge}": at})

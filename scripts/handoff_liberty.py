@@ -260,23 +260,24 @@ def write_library(path, level, corner, kind, area, ports, arcs, roles, clock_fir
                 lines += table("cell_fall", "insertion_template", fall[1], clock_first, [], indent + 4)
                 lines.append(f"{pad}  }}")
         # a constraint table for each transition of the data that has a path
+        # (a reset's release may be a recovery check and its assertion a setup check: one
+        # timing group for each clock and kind of check, with the transitions that it has)
         for figure in ("setup", "hold"):
-            edges = [edge for edge in EDGES if f"{figure}_{edge}" in figures]
-            if not edges:
-                continue
-            clocks = {figures[f"{figure}_{edge}"][0] for edge in edges}
-            kinds = {roles[(f"{figure}_{edge}", port)] for edge in edges}
-            if len(clocks) != 1 or len(kinds) != 1:
-                fail(f"{port}: {figure} against {sorted(clocks)} as {sorted(kinds)} checks")
-            kind_name = CONSTRAINT_TYPES.get(kinds.pop())
-            if kind_name is None:
-                fail(f"{port}: {figure} is no setup, hold, recovery or removal check")
-            lines += [f"{pad}  timing () {{", f'{pad}    related_pin : "{clocks.pop()}";',
-                      f"{pad}    timing_type : {kind_name};"]
-            for edge in edges:
-                lines += table(f"{edge}_constraint", "constraint_template", figures[f"{figure}_{edge}"][1],
-                               clock_first, data_second, indent + 4)
-            lines.append(f"{pad}  }}")
+            groups = defaultdict(list)
+            for edge in EDGES:
+                if f"{figure}_{edge}" in figures:
+                    clock = figures[f"{figure}_{edge}"][0]
+                    groups[(clock, roles[(f"{figure}_{edge}", port)])].append(edge)
+            for (clock, role), edges in sorted(groups.items()):
+                kind_name = CONSTRAINT_TYPES.get(role)
+                if kind_name is None:
+                    fail(f"{port}: {figure} of {'/'.join(edges)} is a '{role}' check, no setup, hold, recovery or removal")
+                lines += [f"{pad}  timing () {{", f'{pad}    related_pin : "{clock}";',
+                          f"{pad}    timing_type : {kind_name};"]
+                for edge in edges:
+                    lines += table(f"{edge}_constraint", "constraint_template", figures[f"{figure}_{edge}"][1],
+                                   clock_first, data_second, indent + 4)
+                lines.append(f"{pad}  }}")
         # clock-to-output and transition for each transition of the output
         side = "early" if early else "late"
         edges = [edge for edge in EDGES if f"{side}_{edge}" in figures]
