@@ -345,7 +345,9 @@ def main():
         "Each figure for each transition at the port. Difference = view - routed, in ps, with the sign turned",
         "for early clock-to-output, so that a positive difference is pessimistic everywhere.",
         f"Bound: no figure optimistic by more than {BOUND:g} ps; clock tree arcs within {BOUND:g} ps of the routed",
-        f"insertion delays. Rows marked estimate rest on a {estimate_cells} model at a path's far end.",
+        f"insertion delays. Rows marked estimate rest on a {estimate_cells} model at a path's far end"
+        + (" (and the clk insertion, whose sinks include the engines' through their views)." if level == "leshan_eq"
+           else "."),
         "",
         f"{'corner':7}{'ports':30}{'figure':26}{'count':>6}{'difference':>20}  {'worst':>7}  worst port",
     ]
@@ -501,8 +503,9 @@ def main():
                     continue
                 view_value = table_values(view, groups[0], {table_name: at})[0]
                 spread = " ".join(f"{m} {v:.1f}" for v, m, *_ in sorted(values, key=lambda v: v[1]))
+                estimate = "  estimate" if level == "leshan_eq" and port == "clk" else ""
                 lines.append(f"{corner:7}{port + ' (' + side + ' view)':30}{label:26}{1:6}{view_value:9.1f} vs "
-                             f"{value:7.1f}  {view_value - value:+7.1f}  ({spread})")
+                             f"{value:7.1f}  {view_value - value:+7.1f}  ({spread}){estimate}")
                 if abs(view_value - value) > BOUND:
                     fail(f"{corner} {side}: {port} {label} is {view_value:.1f} ps in the view and {value:.1f} ps "
                          f"routed ({mode})")

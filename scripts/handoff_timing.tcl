@@ -28,7 +28,8 @@
 #   late, early       output arrival after the launching clock's edge at its port (clock-to-output)
 #   slew_late, slew_early   transition at the output port (grid only)
 #   insertion_early, insertion_late (_fall)   the clock's smallest and largest latency to its
-#                     sinks for a rising (falling) edge at its port
+#                     sinks for a rising (falling) edge at its port; at the top, an engine's sinks
+#                     count with the insertion that its view gives
 # Rows 'routed' hold the figures by path at the routed conditions (each input at the slews that
 # the SDC's BUFx4 gives it, the SDC's 4 fF on each output) with the far cell of the path, the
 # clock's and the port's slews (max rise, max fall, min rise, min fall) and the load; rows
@@ -327,7 +328,8 @@ proc port_slews {name} {
 
 proc latencies {clock} {
     sta::redirect_string_begin
-    report_clock_latency -clock $clock -digits 3
+    # a partition's own insertion (its view's clock tree arcs) counts from its clock pin
+    report_clock_latency -clock $clock -digits 3 -include_internal_latency
     set text [sta::redirect_string_end]
     if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+) latency.*fall -> fall.*?\n\s*([-\d.]+)\s+([-\d.]+) latency} \
             $text -> early late early_fall late_fall]} {
