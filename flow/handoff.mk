@@ -130,5 +130,8 @@ $(2)/view_check.txt: scripts/handoff_check.py $(HANDOFF_CORNERS:%=$(2)/$(1)_%_mi
 		|| { mv $$@.new $$@.failed; tail -n 4 $$@.failed; exit 1; }
 	mv $$@.new $$@
 endef
+# the timing tables are kept: the view check reads them, and so does a check of other views
+.SECONDARY: $(foreach dir,$(HANDOFF_ENGINE_DIR) $(HANDOFF_TOP_DIR),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(dir)/timing/$(corner)/ports.tsv $(HANDOFF_MODES:%=$(dir)/timing/$(corner)/%.tsv)))
 $(eval $(call handoff_level_rules,eq_engine,$(HANDOFF_ENGINE_DIR),HANDOFF_ENGINE_TIMING))
 $(eval $(call handoff_level_rules,leshan_eq,$(HANDOFF_TOP_DIR),HANDOFF_TOP_TIMING))
