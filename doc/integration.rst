@@ -7,10 +7,10 @@ with two ``fakeram7_64x256`` SRAMs each, and its own spine logic along the south
 runs its core clock at 1.0 GHz at SS, 0.63 V, 100 C.
 
 The views are built by ``make handoff`` from the routed databases that signoff judged (see Timing models). Unless
-stated otherwise, the figures below come from release 1.0: the top of run leshan_eq-route-4, judged by run
-leshan_eq-signoff-4, on the engine of run eq_engine-route-6, judged by run eq_engine-signoff-5, all four parts of
-the one ``make signoff`` from a clean checkout named make-signoff-1 in the run table. The block is not signed off,
-and the figures that miss a limit are listed under Open items.
+stated otherwise, the figures below come from release 1.1: the top of run leshan_eq-route-9, judged by run
+leshan_eq-signoff-12, on the engine of run eq_engine-route-10, judged by run eq_engine-signoff-11, all four parts of
+the one ``make signoff`` from a clean checkout named make-signoff-6 in the run table, and the views of run
+handoff-1 on those builds. Both levels are signed off (SIGNOFF PASS); what stays open is listed under Open items.
 
 Outline and pins
 ----------------
@@ -31,8 +31,9 @@ power layers      M8 and M9 carry VDD and VSS only
 ================  ===================================================================================
 
 The pins are in the order that the gearbox and the FEC expect, west to east. Each bus is in index order, bit 0
-westmost. The positions are the pin centres in the routed top (leshan_eq-route-3; the pin shapes of
-leshan_eq-route-4 are the same, compared one by one).
+westmost. The positions are the pin centres in the routed top as first measured on leshan_eq-route-3; the pin
+placement has not changed since: the abstract of handoff-1 puts all 611 signal pins on M5, 0.024 x 0.192 um from
+y = 0, in the x ranges of the table below (read from its pin shapes).
 
 =======================  ========================================================================  ==================
 group                    pins, west to east                                                        x of the pins (um)
@@ -80,20 +81,20 @@ it and must be budgeted by the chip on top of the block's 3%.
 ========================================  =========  =======================================  ======================
 figure                                    limit      measured                                 run
 ========================================  =========  =======================================  ======================
-top power at the virus load (TT)                     183.9 mW, each engine at 21.07 mW        leshan_eq-signoff-4
-engine power at the virus load (TT)                  21.1 mW, 11.7 mW of it in its two SRAMs  eq_engine-signoff-5
-drop inside the engine, VDD               0.6%       0.27% (1.91 mV)                          eq_engine-signoff-5
-drop inside the engine, VSS               0.6%       0.26% (1.81 mV)                          eq_engine-signoff-5
-drop at the top, VDD                      1.8%       0.88% (6.16 mV), at u_engine2            leshan_eq-signoff-4
-drop at the top, VSS                      1.8%       1.01% (7.05 mV), in the spine's middle   leshan_eq-signoff-4
-both levels                               2.4%       1.28%                                    check-targets-3
+top power at the virus load (TT)                     184.1 mW, each engine at 21.07 mW        leshan_eq-signoff-12
+engine power at the virus load (TT)                  21.1 mW, 11.7 mW of it in its two SRAMs  eq_engine-signoff-11
+drop inside the engine, VDD               0.6%       0.27% (1.91 mV)                          eq_engine-signoff-11
+drop inside the engine, VSS               0.6%       0.26% (1.81 mV)                          eq_engine-signoff-11
+drop at the top, VDD                      1.8%       0.88% (6.15 mV), at u_engine2            leshan_eq-signoff-12
+drop at the top, VSS                      1.8%       0.97% (6.81 mV), in the spine's middle   leshan_eq-signoff-12
+both levels                               2.4%       1.24%                                    check-targets-7
 ========================================  =========  =======================================  ======================
 
 Each SRAM is counted at 3 mW, as the specification asks, by the setting that adds 3 mW to every
 ``fakeram7_64x256`` instance in the engine's power and IR analysis. The top's sign-off ran after the engine's
 had finished, and counts each engine at the 21.07 mW of that run.
-The 183.9 mW at 0.7 V are about 263 mA, or about 11 mA a bump. The block uses 1.28% of the 3% that the
-specification allows from the bumps (at 1.25 times the virus load, 1.6%).
+The 184.1 mW at 0.7 V are about 263 mA, or about 11 mA a bump. The block uses 1.24% of the 3% that the
+specification allows from the bumps (at 1.25 times the virus load, 1.55%).
 
 Clocks
 ------
@@ -117,27 +118,31 @@ on ``adc_*`` may arrive up to 0.40 ns after the clock edge as the mean register 
 of the period each way. The minimum input delay is 0 on every port.
 
 The mean arrival is the insertion delay that the retimer's clock tree must balance the block against. The earliest
-and latest sinks come from the routed top's own timing (``make handoff``, leshan_eq-route-4 with signoff's
-parasitics of leshan_eq-signoff-4, rising edge, with the SDC's derates and BUFx4 driver at the clock pins).
+and latest sinks are the views' clock tree arcs, which equal the routed top's own timing (handoff-1 on
+leshan_eq-route-9 with signoff's parasitics of leshan_eq-signoff-12, rising edge at a pin driven by the transition
+that the SDC's BUFx4 gives it, the SDC's derates, the earliest and latest of the three modes).
 
 =============  ====================  ===========  ===========  ===========
 clock          figure                SS           TT           FF
 =============  ====================  ===========  ===========  ===========
-``clk``        mean register         574.2 ps     428.5 ps     346.3 ps
-``clk``        earliest sink         488.7 ps     361.9 ps     291.3 ps
-``clk``        latest sink           643.0 ps     460.5 ps     371.9 ps
-``clk``        register skew         83.3 ps
-``ring_clk``   mean register         86.7 ps      65.6 ps      54.0 ps
-``ring_clk``   earliest to latest    78.0 to      58.9 to      48.2 to
-                                     100.4 ps     75.6 ps      61.8 ps
+``clk``        mean register         576.3 ps     430.2 ps     347.5 ps
+``clk``        earliest sink         447.1 ps     336.3 ps     274.5 ps
+``clk``        latest sink           637.2 ps     477.2 ps     398.0 ps
+``clk``        register skew         123.0 ps
+``ring_clk``   mean register         83.3 ps      63.4 ps      52.2 ps
+``ring_clk``   earliest sink         68.7 ps      52.7 ps      44.0 ps
+``ring_clk``   latest sink           88.7 ps      67.9 ps      56.3 ps
+``clk``        engine, from its pin  223.7 to     167.9 to     135.9 to
+                                     308.4 ps     235.9 ps     194.3 ps
 =============  ====================  ===========  ===========  ===========
 
-The mean arrivals and the skew are signoff's figures for the top's own registers (leshan_eq-signoff-4). The
-earliest and latest ``clk`` sinks are estimates, because the engines' registers are reached through the engines'
-abstract, whose Liberty view gives the insertion inside each engine. Each engine's ``clk`` pin has a buffer of its
-own in the spine, and inside the engine the pin drives one root buffer. From its pin, an engine clocks its registers
-at a mean of 260.6, 194.6 and 157.2 ps at SS, TT and FF (eq_engine-signoff-5). The top's clock tree placed the
-engines' registers 15.0 ps before to 5.0 ps after the top's mean at SS on placement parasitics (leshan_eq-route-4).
+The mean arrivals and the skew are signoff's figures for the top's own registers (leshan_eq-signoff-12). The
+earliest and latest ``clk`` sinks are estimates, because the engines' registers count with the insertion that the
+engines' views give from their pins. Each engine's ``clk`` pin has a buffer of its own in the spine, and inside the
+engine the pin drives one root buffer. From its pin, an engine clocks its registers at a mean of 260.6, 194.7 and
+157.3 ps at SS, TT and FF (eq_engine-signoff-11). At the root of the top's register tree a chain of twelve
+``BUFx12`` delay buffers (``delaybuf_34_clk`` to ``delaybuf_45_clk``, 296 ps at SS on the flow's extraction of
+leshan_eq-route-9) holds the top's registers back to the engines' insertion.
 
 Resets
 ------
@@ -157,7 +162,8 @@ reset           active  clock         behaviour
 Both clocks must run while a reset is asserted. The logic behind a reset leaves it after the second rising edge
 of its clock at which the pin is seen high, and samples its inputs from the third. The assertion needs to reach
 the synchronizers within one core period (a 1.0 ns maximum delay in the SDC); the release is timed as a recovery
-check, which the Liberty view gives as a setup arc on ``rst_n`` and ``ring_rst_n``.
+check, which the Liberty views give as a ``recovery_rising`` arc on the rising transition of ``rst_n`` and
+``ring_rst_n``; the assertion is not a check at the registers and has no arc.
 
 Each domain can be reset alone, and the two resets can be released in either order. After power-up, assert both
 and release ``ring_rst_n`` and ``rst_n`` together or in any order. A core-register request whose last byte arrives
@@ -180,20 +186,22 @@ byte, and the answer passes the ``N - 1 - n`` blocks after it. The first answer 
 ``N + 9`` cycles after the first block took the request's last byte, and the sixth byte five cycles later: 25 and 30
 ``ring_clk`` cycles for ``N`` = 16, plus the wires and the master's own pipeline.
 
-Between two blocks on one ``ring_clk`` net, the Liberty views give the following (ps). The skew that hold can
-take is the early clock-to-output less the hold constraint, less the wire.
+Between two blocks on one ``ring_clk`` net, the Liberty views give the following (ps, the worst of the ports, at
+the SDC's 4 fF and the transitions that a BUFx4 gives the pins). The skew that hold can take is the early
+clock-to-output less the hold constraint, less the wire.
 
-====================================  ===========  ===========  ===========
-figure (view)                         SS           TT           FF
-====================================  ===========  ===========  ===========
-``ring_out_*`` clock-to-output        385.8        287.6        235.4
-``ring_in_*`` setup                   594.0        413.7        313.5
-``ring_in_*`` hold                    -37.6        -30.0        -24.7
-====================================  ===========  ===========  ===========
+=======================================  ===========  ===========  ===========
+figure                                   SS           TT           FF
+=======================================  ===========  ===========  ===========
+``ring_out_*`` clock-to-output, late     375.6        275.3        220.3
+``ring_out_*`` clock-to-output, early    277.9        208.4        166.2
+``ring_in_*`` setup                      625.2        431.8        324.4
+``ring_in_*`` hold                       -39.1        -32.4        -24.4
+=======================================  ===========  ===========  ===========
 
-The routed top reads up to 43 ps worse than the view on these ports (Timing models), and its early clock-to-output
-is as low as 351.0, 259.6 and 207.6 ps at SS, TT and FF. Hold between neighbours is then met for a ``ring_clk`` skew
-of up to about 225 ps at FF, less the wire, and setup leaves more than 8 ns of the period to the wire between blocks.
+These are the routed top's own figures (handoff-1, the worst port of each group over the three modes), which the
+views match to within 0.7 ps (Timing models). Hold between neighbours is then met for a ``ring_clk`` skew of up to
+about 190 ps at FF, less the wire, and setup leaves about 9 ns of the 10 ns period to the wire between blocks.
 
 Scan and test mode
 ------------------
@@ -205,9 +213,9 @@ no chain.
 ==========  ==============  ============  ===========================================
 chains      clock           flops         count from
 ==========  ==============  ============  ===========================================
-0 to 31     ``clk``         1,245, 1,246  each engine's four chains, eq_engine-route-6
-32 to 35    ``clk``         1,053, 1,054  leshan_eq-route-4
-36          ``ring_clk``    67            leshan_eq-route-4
+0 to 31     ``clk``         1,245, 1,246  each engine's four chains, eq_engine-route-10
+32 to 35    ``clk``         1,053, 1,054  leshan_eq-route-9
+36          ``ring_clk``    67            leshan_eq-route-9
 ==========  ==============  ============  ===========================================
 
 The scan flops have an inverting output, so a chain inverts its data or not with its length, as the scan stitch
@@ -229,9 +237,9 @@ The sixteen SRAMs are tested at speed through the ring, in the ``bist`` mode of 
 
 After the test each engine clears its SRAMs and returns its credits, and traffic resumes without a reset. The
 SRAMs are counted at 3 mW each in the engine's power and IR figures above. The testbench's memory-test runs
-pass on the synthesized and final netlists of both levels, in the gate-level runs of eq_engine-signoff-5 and
-leshan_eq-signoff-4 (``bist_fault`` plants a stuck bit in the SRAM models and expects every engine's fail bit, then a bit stuck
-only while ``clk`` is high and expects a pass)::
+pass on the synthesized and final netlists of both levels, in the gate-level runs of eq_engine-signoff-11 and
+leshan_eq-signoff-12 (``bist_fault`` plants a stuck bit in the SRAM models and expects every engine's fail bit,
+then a bit stuck only while ``clk`` is high and expects a pass)::
 
     eq_engine synth/test=bist        passes from seed1, seed2, seed3, ones
     eq_engine final/test=bist        passes from seed1, seed2, seed3, ones
@@ -248,101 +256,183 @@ parasitics that signoff extracted from it, after checking by checksum that the d
 the engine's abstract and views are the files that signoff judged. The SDC of each mode is the level's own
 constraints, resolved in one session with the three corners loaded and written without variables or sourced files.
 Its port budgets refer to the register nearest the mean clock arrival at all three corners, which may differ from
-the register that signoff picks at each corner. On leshan_eq-route-3 the func-mode SDC gave the same worst slacks
-as signoff, +85.6 ps setup and -1.2 ps hold; that comparison was not repeated on leshan_eq-route-4.
+the register that signoff picks at each corner.
 
-The Liberty views are written one corner a session (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C), in func mode,
-with no driving cell on any port. The engine's come from its flow (flow/eq_engine/views.tcl) with the flow's own
-extraction; the top's from ``scripts/handoff_liberty.tcl`` with signoff's. The tool leaves the SDC's derates out of
-every arc. The SRAM has a typical view only, which the engine reads at every corner with a 10% derate instead of
-5%. The SRAMs lie inside the engines, behind registers at every engine port, so no port arc of either view crosses
-an SRAM, but the engine's internal paths rest on that typical view.
+Each level has a pair of Liberty views at each corner (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C):
 
-The top's views were held against the routed top's own timing on the same ports, one corner at a time
-(``make handoff``, leshan_eq-route-4 with the views of eq_engine-route-6, signoff's parasitics of
-leshan_eq-signoff-4). Differences are view less routed, in ps, over all ports of a group. Rows of the engines' scan
-ports are estimates, since those paths end or start in an engine.
+=========================  ===========================================  ==========================================
+file                       serves                                       holds
+=========================  ===========================================  ==========================================
+``LEVEL_CORNER_max.lib``   the late (maximum) analysis: setup and       setup, recovery and hold constraints; late
+                           recovery checks, late clock-to-output        clock-to-output and output transitions;
+                                                                        clock tree arcs
+``LEVEL_CORNER_min.lib``   the early (minimum) analysis: hold checks,   the same constraints; early
+                           early clock-to-output                        clock-to-output and output transitions;
+                                                                        the same clock tree arcs
+=========================  ===========================================  ==========================================
 
-======================  ======================  ===================  ===================  ===================
-ports                   figure                  SS                   TT                   FF
-======================  ======================  ===================  ===================  ===================
-``adc_*`` (385)         setup                   -18.0 to -10.9       -16.2 to -11.4       -14.6 to -11.1
-``adc_*``               hold                    -63.6 to -55.5       -43.2 to -37.3       -31.8 to -27.2
-``fec_*`` (129)         clock-to-output, late   -68.9 to -55.2       -46.7 to -37.7       -34.2 to -28.1
-``fec_*``               clock-to-output, early  +25.9 to +60.7       +20.4 to +40.3       +17.8 to +30.5
-``ring_*`` (9 each)     setup                   -39.8 to -10.6       -27.0 to -9.3        -20.9 to -8.3
-``ring_*``              hold                    -23.1 to -5.9        -15.9 to -6.2        -11.7 to -5.8
-``ring_*``              clock-to-output, late   -36.9 to -24.7       -25.1 to -16.2       -18.5 to -12.1
-``ring_*``              clock-to-output, early  +12.9 to +32.7       +11.4 to +26.5       +12.0 to +26.1
-``rst_n``               recovery                -5.7                 -7.8                 -8.7
-``ring_rst_n``          recovery                +6.4                 +3.4                 +1.5
-top scan chains (5)     setup                   -34.3 to -18.4       -24.2 to -12.0       -20.4 to -9.3
-top scan chains         hold                    -59.5 to -2.6        -41.0 to -3.3        -30.7 to -3.4
-top scan chains         clock-to-output, late   -77.8 to -22.6       -53.2 to -16.0       -40.6 to -11.9
-top scan chains         clock-to-output, early  +20.0 to +46.4       +17.7 to +37.2       +16.9 to +35.1
-engine chains (32)      setup, estimate         -16.5 to -3.7        -13.9 to -6.3        -13.3 to -6.5
-engine chains           hold, estimate          -46.8 to -26.0       -31.9 to -18.5       -24.3 to -14.4
-engine chains           clock-to-output, late,  -127.6 to -58.9      -86.7 to -41.1       -63.6 to -31.4
-                        estimate
-engine chains           clock-to-output,        -16.9 to +44.2       -8.6 to +42.0        -1.5 to +40.3
-                        early, estimate
-======================  ======================  ===================  ===================  ===================
+In OpenSTA or OpenROAD, read them as ``read_liberty -max leshan_eq_slow_max.lib`` and ``read_liberty -min
+leshan_eq_slow_min.lib`` (with ``-corner`` in a multi-corner session); in other tools, give the pair as the cell's
+maximum and minimum library. Both files hold the same cell, pins and constraints, so a tool that reads only one of
+them still finds every pin; it then times one side of the analysis with the other side's clock-to-output.
 
-The views are optimistic against the routed top by up to 78 ps at SS on the top's own ports, and by up to 128 ps
-on the engines' scan outputs, which is an estimate. Most of it is the 5% derate that the views leave out, taken on
-clock paths of 0.3 to 0.6 ns, and the rest is the input slew of the SDC's BUFx4 driver. The views hold a single
-clock-to-output, the late one, so a hold check at the retimer on an output uses a figure up to 61 ps above the
-routed early one. The retimer must therefore time the block with derates on the view's arcs, or add these
-differences as margin, at SS at least 128 ps on clock-to-output, 40 ps on setup and 64 ps on hold.
-The views' clock tree path arcs on ``clk`` do not match the routed insertion (see Open items), so the Clocks section
-gives the figures to balance against.
+How the views are made (scripts/handoff_timing.tcl, one OpenROAD session for each level, corner and mode, and
+scripts/handoff_liberty.py):
+
+- The figures are the routed level's own timing at its ports: its final database, signoff's parasitics of the
+  corner, its SDC in each mode with propagated clocks and the SDC's derates (0.95 early and 1.05 late on every cell
+  and net; 0.90 and 1.10 on the SRAMs inside the engine; at the top, the engines' views with the top's 0.89 early
+  derate on their arcs, as the top's sign-off reads them). The views carry no clock uncertainty.
+- Every arc counts from the pin. The inputs and clock pins are driven by a transition, not a cell, and each
+  constraint is the port-to-register delay against the capture clock's latency from its pin plus the register's
+  check, for the rising and the falling transition at the pin, each from its own paths. Each clock-to-output is the
+  arrival at the pin after the clock's edge at its pin, for the rising and falling transition at the output.
+- The tables run over the clock pin's transition (5, 20, 50, 100 ps) and the data pin's transition (5, 20, 50, 100,
+  200, 320 ps) or the output's load (0.5, 2, 4, 8, 16, 32 fF).
+- Each table is the worst of the three modes at each point: the largest constraint and late clock-to-output, the
+  smallest early clock-to-output. The views cover func, shift and bist. A port that one mode does not time keeps
+  the arcs of the modes that do.
+- ``scan_en`` (both levels) and ``test_mode`` (the engine) have no arcs: every mode holds them constant by case
+  analysis, so the block times no transition of them. A chip test that switches them while the clocks run must
+  time those paths itself, on the netlist and parasitics.
+- The clock tree arcs of each clock pin are its earliest sink in the early analysis (``min_clock_tree_path``) and
+  its latest sink in the late analysis (``max_clock_tree_path``), over the three modes, for a rising and a falling
+  edge at the pin. They serve clock-tree balancing only: the constraints and clock-to-output already hold the
+  insertion delay, so it must not be added again, for example as a clock latency on the block's pin.
+- An input's capacitance is its net's pins and wire in signoff's extraction (the larger of rise and fall); every
+  input has a 320 ps transition limit, the block's own. An output's ``max_capacitance`` is the load at which its
+  late transition reaches 320 ps, at most 32 fF.
+- ``VDD`` and ``VSS`` are ``pg_pin`` groups (primary power and ground), and every signal pin names them as its
+  related power and ground pins.
+
+What the chip's analysis applies to the views:
+
+- No derate on the views' arcs, which hold the block's own. A global ``set_timing_derate`` reaches every cell's
+  arcs, the views' too, so set 1.0 on the block's cell after it, for example ``set_timing_derate -early 1.0
+  -cell_delay [get_lib_cells */leshan_eq]``, ``-late 1.0`` likewise, and the same with ``-cell_check`` where the
+  chip derates checks.
+- Its own derates on its own cells and wires, its own drivers' delay into the pins' capacitance, and its clock
+  uncertainty on both clocks (the block's sign-off used 30 ps for setup and 10 ps for hold inside the block).
+
+The view check (scripts/handoff_check.py, run by ``make handoff``) holds every view against the routed level's own
+timing at each port, each transition at the port, each mode and each corner, by path: once at the routed conditions
+(the transitions that the SDC's BUFx4 gives each input pin, the SDC's 4 fF on each output) and once at a probe
+between the index points (35 ps at the clock pins, 70 ps at the data pins, 11 fF). It fails if a figure is optimistic
+by more than 2 ps or a clock tree arc is more than 2 ps from the routed earliest or latest sink. In handoff-1 both
+levels pass at every corner. Differences are view less routed in ps, with the sign turned for early
+clock-to-output, so that a positive figure is pessimistic; each range runs over the group's ports, both transitions
+and the three modes. The top's rows on the engines' scan chains are estimates, since those paths start or end in
+an engine's view; no port path of either level reaches an SRAM, so no row rests on the SRAM's typical-only view.
+
+Top (``leshan_eq``), handoff-1:
+
+================  ==========================================  ==============  ==============  ==============
+ports             figure                                      SS              TT              FF
+================  ==========================================  ==============  ==============  ==============
+``adc_*``         setup                                       +0.1 to +0.3    +0.2 to +0.5    -0.0 to +0.1
+``adc_*``         hold                                        -0.1 to -0.0    -0.5 to -0.3    -0.1 to +0.0
+``adc_*``         hold (probe)                                +0.0 to +0.3    -0.0 to +0.2    -0.0 to +0.1
+``adc_*``         setup (probe)                               -0.4 to -0.1    -0.3 to -0.1    -0.2 to -0.0
+``fec_*``         clock-to-output, late                       -0.1 to -0.1    -0.4 to -0.4    -0.1 to -0.1
+``fec_*``         clock-to-output, early                      +0.2 to +0.2    +0.3 to +0.3    +0.1 to +0.1
+``fec_*``         clock-to-output, early (probe)              +0.4 to +0.7    +0.2 to +0.6    +0.2 to +0.4
+``fec_*``         clock-to-output, late (probe)               -0.8 to -0.5    -0.6 to -0.3    -0.5 to -0.2
+``ring_*``        setup                                       -0.4 to +0.3    -0.2 to +0.1    +0.0 to +0.2
+``ring_*``        hold                                        -0.4 to +0.1    -0.0 to +0.1    -0.2 to -0.0
+``ring_*``        clock-to-output, late                       -0.4 to -0.4    -0.0 to -0.0    -0.2 to -0.2
+``ring_*``        clock-to-output, early                      +0.3 to +0.3    +0.0 to +0.0    +0.2 to +0.2
+``ring_*``        hold (probe)                                -0.6 to +0.2    -0.5 to +0.0    -0.4 to +0.0
+``ring_*``        setup (probe)                               -0.3 to +0.5    -0.1 to +0.5    -0.1 to +0.4
+``ring_*``        clock-to-output, early (probe)              +0.4 to +0.7    +0.3 to +0.6    +0.2 to +0.5
+``ring_*``        clock-to-output, late (probe)               -0.7 to -0.4    -0.6 to -0.3    -0.5 to -0.2
+``ring_rst_n``    recovery (as setup)                         +0.2 to +0.2    -0.0 to -0.0    +0.1 to +0.1
+``ring_rst_n``    recovery (as setup) (probe)                 +0.1 to +0.1    +0.1 to +0.1    +0.1 to +0.1
+``rst_n``         recovery (as setup)                         +0.1 to +0.1    +0.3 to +0.3    +0.0 to +0.0
+``rst_n``         recovery (as setup) (probe)                 +0.1 to +0.1    +0.1 to +0.1    +0.1 to +0.1
+engine chains     setup, estimate                             -0.5 to +0.1    -0.2 to +0.1    -0.2 to +0.0
+engine chains     hold, estimate                              -0.1 to +0.4    -0.1 to +0.1    -0.0 to +0.3
+engine chains     clock-to-output, late, estimate             -0.0 to +0.0    -0.0 to -0.0    -0.0 to -0.0
+engine chains     clock-to-output, early, estimate            +0.0 to +0.0    +0.0 to +0.0    +0.0 to +0.0
+engine chains     hold (probe), estimate                      -0.0 to +0.9    -0.0 to +0.7    -0.0 to +0.5
+engine chains     setup (probe), estimate                     -1.0 to +0.0    -0.8 to +0.0    -0.5 to +0.0
+engine chains     clock-to-output, early (probe), estimate    -0.2 to +0.2    -0.2 to +0.1    -0.2 to +0.1
+engine chains     clock-to-output, late (probe), estimate     -0.2 to +0.3    -0.2 to +0.2    -0.1 to +0.2
+top chains        setup                                       -0.4 to +0.2    -0.0 to +0.4    -0.1 to +0.2
+top chains        hold                                        -0.4 to +0.4    -0.5 to +0.0    -0.2 to +0.1
+top chains        clock-to-output, late                       -0.4 to +0.0    -0.4 to -0.0    -0.2 to -0.0
+top chains        clock-to-output, early                      +0.0 to +0.3    +0.0 to +0.3    +0.0 to +0.2
+top chains        hold (probe)                                -0.5 to +0.8    -0.5 to +0.6    -0.4 to +0.4
+top chains        setup (probe)                               -0.9 to +0.5    -0.7 to +0.5    -0.5 to +0.4
+top chains        clock-to-output, early (probe)              -0.0 to +0.7    +0.0 to +0.6    +0.0 to +0.4
+top chains        clock-to-output, late (probe)               -0.8 to +0.0    -0.6 to -0.0    -0.5 to -0.0
+================  ==========================================  ==============  ==============  ==============
+
+Engine (``eq_engine``), handoff-1 (data and control is every port but the scan ports):
+
+================  ==========================================  ==============  ==============  ==============
+ports             figure                                      SS              TT              FF
+================  ==========================================  ==============  ==============  ==============
+``scan_*``        setup                                       -0.4 to +0.0    -0.2 to +0.1    -0.2 to -0.0
+``scan_*``        hold                                        -0.0 to +0.4    -0.0 to +0.3    +0.0 to +0.2
+``scan_*``        clock-to-output, late                       +0.0 to +0.0    +0.1 to +0.1    +0.0 to +0.0
+``scan_*``        clock-to-output, early                      -0.0 to -0.0    -0.0 to -0.0    -0.0 to -0.0
+``scan_*``        hold (probe)                                -0.5 to +0.5    -0.5 to +0.3    -0.4 to +0.1
+``scan_*``        setup (probe)                               -0.6 to +0.4    -0.4 to +0.6    -0.2 to +0.3
+``scan_*``        clock-to-output, early (probe)              +0.3 to +0.6    +0.4 to +0.5    +0.3 to +0.5
+``scan_*``        clock-to-output, late (probe)               -0.7 to -0.4    -0.6 to -0.3    -0.5 to -0.4
+data and control  setup                                       -0.6 to +0.1    -0.3 to +0.1    -0.3 to -0.0
+data and control  hold                                        -0.0 to +0.7    -0.1 to +0.3    +0.0 to +0.3
+data and control  clock-to-output, late                       +0.0 to +0.0    +0.1 to +0.1    +0.0 to +0.0
+data and control  clock-to-output, early                      -0.0 to -0.0    -0.0 to -0.0    -0.0 to -0.0
+data and control  hold (probe)                                -0.2 to +0.5    -0.3 to +0.2    -0.2 to +0.2
+data and control  setup (probe)                               -0.6 to +0.1    -0.4 to +0.2    -0.3 to +0.1
+data and control  clock-to-output, early (probe)              +0.3 to +0.7    +0.2 to +0.6    +0.1 to +0.5
+data and control  clock-to-output, late (probe)               -0.7 to -0.3    -0.7 to -0.3    -0.5 to -0.1
+================  ==========================================  ==============  ==============  ==============
+
+The clock tree arcs are within 0.5 ps of the routed earliest and latest sinks at every corner, at the routed
+transition and at the probe, at both levels. The top's ``clk`` arcs are estimates, since its sinks include the
+engines' registers at the insertion that the engines' views give from their pins.
+
+Figures that rest on the SRAM's typical-only view are the engine's internal paths into and out of its SRAMs (read
+with a 10% derate at every corner); none of them reaches a port, so none is in the views' arcs. Figures that rest
+on the engine's view are the top's rows marked estimate above and the top's ``clk`` insertion.
+
+The views that the top was built and signed off against are not the delivered engine views. The top's flow and
+sign-off read the engine's flow views (flow/eq_engine/views.tcl: ``write_timing_model`` on the routed engine with
+the flow's extraction, one file a corner, each arc the late figure without derates, ``VDD`` and ``VSS`` as signal
+pins), with the top's 0.89 early derate on their arcs; the delivered engine views are the pair above, held against
+the routed engine alone. Held against the routed engine by the same check (view-check-1), the flow's engine views fail: at SS they
+are optimistic by up to 51.9 ps on late clock-to-output (``scan_out[2]``), 47.0 ps on early clock-to-output
+(``acc_rd_data[1]``), 24.5 ps on setup and 17.4 ps on hold (``scan_in``), their clock tree arcs are 8 to 20 ps off
+the routed insertion, they carry setup and hold arcs on ``scan_en`` and ``test_mode``, and ``VDD`` and ``VSS`` are
+signal pins. The top's SDC puts its 0.89 early derate on those arcs for that reason (its comments give the
+release 1.0 paths it was sized on), and flat timing of both final netlists with signoff's parasitics (check-flat-10,
+every mode at SS and FF) passes, with the hold margins of about 1 ps listed under Open items. The delivered views
+carry the derates in their arcs and need no such factor.
+
 
 Open items
 ----------
 
-The block is not signed off. In release 1.0 (make-signoff-1) the engine's sign-off, eq_engine-signoff-5, ended
-SIGNOFF OPEN on one pending item, and the top's, leshan_eq-signoff-4, SIGNOFF FAIL on a pending row with nothing
-left under it and a stale record, both settled at the release commit, and open on hold and levels. Each item below
-stands in signoff/pending or in the verdicts of those runs, and each may change the views once fixed.
+Release 1.1 is signed off at both levels (see the README). These items stay open, each with its figure from the
+release run make-signoff-6 unless named otherwise; none fails a limit.
 
-- Engine slew: one pin at 320.4 ps against 320 ps at FF in every mode (``_49814_/B``, eq_engine-signoff-5). Its
-  driver, a ``BUFx6f`` already in SLVT, lies 30 to 75 um from its 42 loads, and the ECO of the release swaps
-  flavours only. A slew ECO that places a repeater near the loads and routes the nets again is in the flow after
-  the release.
-- Top hold: -1.0 ps at FF in every mode on 9 ADC inputs (-4.9 ps in all; worst ``adc_data[379]`` into
-  ``u_dist.in_data[379]``, leshan_eq-signoff-4). The inputs' minimum budget is 0 and their registers are clocked
-  380 ps after the port at FF, so each input carries a chain of hold buffers; the ECO met them at +0.1 ps on the
-  flow's extraction. With a 3 ps margin in the ECO the miss narrows to -0.55 ps (leshan_eq-eco-3). No slew pin is
-  over the limit at any corner.
-- Levels: leshan_eq-signoff-4's levels check is open while the engine's own run is.
-- Flat timing of both final netlists with signoff's parasitics (check-flat-3): setup passes in every mode (func
-  SS +16 ps); hold misses by 0.7 ps at SS (``u_engine6`` output buffer into ``u_coll``) and 3.7 ps at FF
-  (``u_engine0``'s accumulator readout, clocked behind its clock gate 61 ps before the capturing register in
-  ``u_adapt``). The top's sign-off on the engine's views meets these paths, so the retimer's timing of the block
-  through its views does not see them either.
-- Views: the top's Liberty views give ``clk`` clock tree paths that are not its insertion delays. At SS the view
-  gives 488.7 ps early and 295.8 ps late against 488.7 to 643.0 ps routed, and at FF 296.7 ps early and 206.7 ps
-  late against 291.3 to 371.9 ps, so its minimum exceeds its maximum. The clock tree of a retimer that balances
-  by these arcs will clock the block early; until the views carry the routed figures, balance against the Clocks
-  section.
-- Views: the Liberty views list ``VDD`` and ``VSS`` as signal inputs without arcs, not as power pins, and leave out
-  the SDC's derates (see Timing models).
-
-After release 1.0
------------------
-
-make-signoff-2 (commit 4c59d9e) rebuilt both levels with the flow after the release, and the sign-offs that
-followed on its builds (eq_engine-signoff-7, leshan_eq-signoff-6) closed the engine's slew pin, the top's hold at FF
-and the levels check; runs/make-signoff-2.rst has the figures. Those builds are not a release, and the views and
-figures above stay release 1.0's. Two changes of the top's constraints concern integration, and a release from those
-builds will carry them:
-
-- Every pin of the top, the engines' inputs and the top's ports included, has a 320 ps transition limit. The
-  engine's Liberty view sets no limit on its pins, and on release 1.0's routed top 860 engine input pins were over
-  304 ps at SS (``tap_coef`` up to 1,131 ps, ``bcast_data`` up to 497 ps; leshan_eq-probe-1). Release 1.0's top is
-  therefore not clean against the limit that the engine's input cells hold in the flat design. A retimer that
-  places the engine alone should set the same limit on its pins.
-- The engine's timing view holds one arc a pin, the late value without derates, so an early derate of 0.95 on it
-  leaves clock-to-output about 5% long for hold. The top derates the engine's arcs early by 0.89; a retimer that
-  places the engine alone should do the same, or time hold flat.
-
+- Flat hold at FF: timing both final netlists flat with signoff's parasitics (check-flat-10) passes in every mode, with
+  hold margins of about 1 ps at FF: +0.6 ps on the ADC inputs (shift mode) and +1 ps elsewhere. The margins move by
+  a few picoseconds between builds of the same flow; an engine input missed by 2.8 ps on a variant build
+  (leshan_eq-route-7, reverted). The top's sign-off times the engines through their views, so the block's own
+  sign-off does not see these paths; the chip's analysis through the views does not either.
+- The engine's own hold margin is +0.63 ps at FF (eq_engine-signoff-11).
+- The slew and hold ECO's detailed route stops on ``ERROR DRT-1231`` once in each build of the top, on the same
+  pin, and passes at its second attempt; the cause is not found.
+- Mutants: three survive at the top that no test at the ports can catch, and two at the engine that no input
+  sequence allowed by the interface reference makes visible; the bars are met.
+- The top's hold buffers: 2,922 inserted at the clock tree and 412 after global route, against 12,508 synthesized
+  cells. They follow from the scan inputs' 50 ps hold reference in the flow and the balance of the top's registers
+  against the engines.
+- A chain of twelve ``BUFx12`` buffers, about 300 ps at SS, at the root of the top's register tree balances the
+  top's registers against the engines' insertion delay.
+- Views: the top's flow and sign-off read the engine's views from its flow, not the delivered pair (see Timing
+  models), with the 0.89 early derate in the top's SDC. Whether the top should be rebuilt on the delivered views,
+  with that derate removed, is left to the next release.

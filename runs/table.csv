@@ -146,3 +146,15 @@ check-targets-6,2026-12-22,25fad31,both,targets,,,,,,,,"inside make-signoff-5: 0
 check-flat-9,2026-12-22,25fad31,leshan_eq,flat,0.015,,0.001,,,,,"check-flat inside make-signoff-5 (12 threads a session): func, shift, bist PASS at SS and FF; setup +15 ps (func SS), hold +1 ps at FF, +15 ps at SS"
 check-flat-8,2026-12-22,25fad31,leshan_eq,flat,0.015,,0.001,,,,,"the six flat sessions at 3 threads beside make-signoff-5's sign-offs, on eq_engine-signoff-9's parasitics and the top's from signoff run --only parasitics: the same six PASS lines as check-flat-9"
 ci-rehearsal-10,2026-12-22,303c53d,both,ci,,,,,,,,".ci/run in a clean clone with an empty HOME on an idle machine: exit 0 in 17.5 min (18:00 to 18:17 UTC); lock, design, bench, coverage, mutants PASS at both levels; floorplan and early sign-offs PARTIAL (5 passed each); record runs/ci-rehearsal-10.rst"
+eq_engine-route-10,2026-12-22,242a0d1,eq_engine,route,0.0157,0,0.0005,0,,,32404,"make-signoff-6 from a clean clone on 12 threads: route-9's figures at every stage (DRT 14032 ... 0; ECO 1 slew and 3 hold swaps, 1 repeater); final database 00:02; record runs/make-signoff-6.rst"
+leshan_eq-route-9,2026-12-23,242a0d1,leshan_eq,route,0.0712,0,-0.0057,0,,,12508,"make-signoff-6 against route-10's views: route-8's figures at every stage (2922 hold buffers at CTS, 412 after GRT; DRT 9269 ... 0; ECO 5 swaps, 57 delay cells, first route stopped on DRT-1231 at u_dist.half[1].near_data[365] D, second passed); hold is the flow's fast figure before its delay cells"
+eq_engine-signoff-11,2026-12-23,242a0d1,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,,"inside make-signoff-6, -j 12: SIGNOFF PASS eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); lock 2 of 2, record 15 of 15; IR 0.27%; 21.073 mW"
+leshan_eq-signoff-12,2026-12-23,242a0d1,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"inside make-signoff-6, -j 12: SIGNOFF PASS leshan_eq (31 passed; not applicable: frozen, antenna, rebuilt); lock 2 of 2, record 16 of 16; 184.12 mW; DRC 1727 s; figures equal make-signoff-5's"
+checks-10,2026-12-23,242a0d1,both,checks,,,,,,,,"make checks inside make-signoff-6: check-fourstate PASS, check-scan PASS (4 engine and 37 top chains), power-activity PASS, check-targets PASS (13 of 13), check-flat PASS in all six sessions"
+power-virus-8,2026-12-23,242a0d1,both,checks,,,,,,,,"power-activity inside make-signoff-6: block 176.994 against 138.775 mW (1.275), u_engine0 18.028 against 14.844 mW (1.214), both PASS at 1.2"
+check-targets-7,2026-12-23,242a0d1,both,checks,,,,,,,,"inside make-signoff-6: 0 of 13 fail; utilization 53.5%, channels 10.37 um, SLVT 1.4/3.9/1.5%, IR 0.27/0.97/1.24%, spine 1,397 wires at x = 241 um against 2,563"
+check-flat-10,2026-12-23,242a0d1,leshan_eq,checks,,,,,,,,"check-flat inside make-signoff-6: func, shift, bist PASS at SS and FF; setup +15 ps (func SS), hold +1 ps at FF, +15 ps at SS"
+make-signoff-6,2026-12-23,242a0d1,both,make,,,,,,,,"make signoff NUM_CORES=12 in a clean clone of 242a0d1, empty cache, 22:47 to 02:44 UTC in one piece, exit 0: SIGNOFF PASS eq_engine and SIGNOFF PASS leshan_eq; checks all PASS; every figure equals make-signoff-5's; the builds of release 1.1; record runs/make-signoff-6.rst"
+eq_engine-release-4,2026-12-23,4fde860,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,"signoff run --release -j 3 --out build/signoff/release.eq_engine on eq_engine-route-10 in make-signoff-6's clone at 4fde860: SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, levels); record 15 of 15"
+handoff-1,2026-12-23,3362af1,both,handoff,,,,,,,,"make -j9 handoff on make-signoff-6's builds in its clone at 3362af1, 14 min, exit 0: a pair of Liberty views a corner for each level; view check PASS at both levels and all corners, least safe 1.0 ps (top) and 0.7 ps (engine), clock tree arcs within 0.5 ps; equal to a first pass at 4fde860"
+view-check-1,2026-12-23,3362af1,both,handoff,,,,,,,,"runs/view-check-1.sh: the view check on views made as release 1.0 made them, on make-signoff-6's builds: FAIL at both levels (434 and 291 failures); top late clock-to-output up to 105.9 ps optimistic at SS, clk clock tree minimum above maximum; engine flow views up to 51.9 ps; VDD and VSS signal pins"
