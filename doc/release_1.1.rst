@@ -39,8 +39,9 @@ level           make-signoff-6                                      release run
 ``eq_engine``   SIGNOFF PASS (30 passed; not applicable: frozen,    SIGNOFF PASS (30 passed; not applicable:
                 antenna, rebuilt, levels), eq_engine-signoff-11     frozen, antenna, rebuilt, levels; record 15
                                                                     of 15), eq_engine-release-4
-``leshan_eq``   SIGNOFF PASS (31 passed; not applicable: frozen,    @TOP_RELEASE@
-                antenna, rebuilt), leshan_eq-signoff-12
+``leshan_eq``   SIGNOFF PASS (31 passed; not applicable: frozen,    SIGNOFF PASS (31 passed; not applicable:
+                antenna, rebuilt), leshan_eq-signoff-12             frozen, antenna, rebuilt; record 16 of 16),
+                                                                    leshan_eq-release-2
 ==============  ==================================================  ============================================
 
 Project checks (checks-10): four-state PASS; scan PASS through 4 engine and 37 top chains; power virus against the

@@ -76,7 +76,12 @@ Release runs
 (build/signoff/release.NAME) so that make signoff's folders stayed as judged; the engine at -j 3 from 02:12, the top
 after it at -j 4, beside make checks and make handoff::
 
-@RELEASE_LINES@
+    eq_engine-release-4 (02:14 to 02:41): SIGNOFF PASS eq_engine: 30 passed; not applicable: frozen, antenna,
+                        rebuilt, levels; record 15 of 15, faults 1 of 1
+    leshan_eq-release-2 (02:41 to 03:59): SIGNOFF PASS leshan_eq: 31 passed; not applicable: frozen, antenna,
+                        rebuilt; record 16 of 16, levels 1 of 1, faults 2 of 2; DRC 4,452 s at -j 4
+
+Their figures are the sign-offs' inside the run.
 
 Views: handoff-1
 ----------------
@@ -86,7 +91,7 @@ A first pass at 4fde860 (02:14 to 02:28) wrote the same views and passed its vie
 removed the timing tables behind the check as intermediate files; 3362af1 keeps them, and the second pass made the
 release's views from a clean folder. Every Liberty view and both view checks of the second pass are byte for byte equal to the first's.
 
-The view check (build/handoff/LEVEL/view_check.txt, kept in runs/handoff-1-view-check.txt) passes at both levels
+The view check (build/handoff/LEVEL/view_check.txt, kept in runs/handoff-1-view-check-eq_engine.txt and -leshan_eq.txt) passes at both levels
 and all three corners. The least safe difference is 1.0 at the top and 0.7 at the engine ps (view against routed, at the probe); every clock tree
 arc is within 0.5 ps of the routed insertion delay. doc/integration.rst, Timing models, has the table by port group.
 
@@ -112,6 +117,8 @@ timing tables::
 What was read, and what was not
 -------------------------------
 
+- CI: ci-rehearsal-11, ``.ci/run`` on a clean clone of 2a17f7c with an empty HOME beside leshan_eq-release-2,
+  passed in 20.9 minutes, the view check's self-test first.
 - Read: the run's log (every verdict and figure line above), both levels' route and ECO logs, the hold-buffer lines
   of the top's clock tree and global route, the release runs' verdicts, both view checks in full, and
   view-check-1's failure list.

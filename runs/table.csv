@@ -158,3 +158,5 @@ make-signoff-6,2026-12-23,242a0d1,both,make,,,,,,,,"make signoff NUM_CORES=12 in
 eq_engine-release-4,2026-12-23,4fde860,eq_engine,signoff,0.015484,0,0.00063,,0,5093.7,35875,"signoff run --release -j 3 --out build/signoff/release.eq_engine on eq_engine-route-10 in make-signoff-6's clone at 4fde860: SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, levels); record 15 of 15"
 handoff-1,2026-12-23,3362af1,both,handoff,,,,,,,,"make -j9 handoff on make-signoff-6's builds in its clone at 3362af1, 14 min, exit 0: a pair of Liberty views a corner for each level; view check PASS at both levels and all corners, least safe 1.0 ps (top) and 0.7 ps (engine), clock tree arcs within 0.5 ps; equal to a first pass at 4fde860"
 view-check-1,2026-12-23,3362af1,both,handoff,,,,,,,,"runs/view-check-1.sh: the view check on views made as release 1.0 made them, on make-signoff-6's builds: FAIL at both levels (434 and 291 failures); top late clock-to-output up to 105.9 ps optimistic at SS, clk clock tree minimum above maximum; engine flow views up to 51.9 ps; VDD and VSS signal pins"
+ci-rehearsal-11,2026-12-23,2a17f7c,both,ci,,,,,,,,"'.ci/run' in a clean clone with an empty HOME, beside leshan_eq-release-2 (-j 4): exit 0 in 20.9 min (02:56 to 03:17 UTC); the view check's self-test PASS (nine bad inputs caught); lock, design, bench, coverage, mutants PASS at both levels; floorplan and early sign-offs PARTIAL (5 passed each)"
+leshan_eq-release-2,2026-12-23,4fde860,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"signoff run --release -j 4 --out build/signoff/release.leshan_eq on leshan_eq-route-9 in make-signoff-6's clone at 4fde860, 02:41 to 03:59: SIGNOFF PASS (31 passed; not applicable: frozen, antenna, rebuilt); record 16 of 16; DRC 4452 s"

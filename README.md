@@ -26,7 +26,7 @@ release commit is 3362af1; its build inputs are those of 242a0d1. Its verdicts:
 - **SIGNOFF PASS eq_engine** (30 passed; not applicable: frozen, antenna, rebuilt, levels; eq_engine-signoff-11):
   setup +15.5 ps, hold +0.63 ps. Under `--release` (eq_engine-release-4): SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, levels; record 15 of 15).
 - **SIGNOFF PASS leshan_eq** (31 passed; not applicable: frozen, antenna, rebuilt; leshan_eq-signoff-12): setup
-  +70.5 ps, hold +2.37 ps at FF, record 16 of 16. Under `--release` (leshan_eq-release-2): @TOP_RELEASE@.
+  +70.5 ps, hold +2.37 ps at FF, record 16 of 16. Under `--release` (leshan_eq-release-2): SIGNOFF PASS (31 passed; not applicable: frozen, antenna, rebuilt; record 16 of 16).
 - The project's checks on the same builds (checks-10): check-fourstate, check-scan (4 engine and 37 top chains),
   power-activity (virus against workload: block 1.275, one engine 1.214), check-targets (13 of 13), and flat
   timing in all six sessions (check-flat-10).
@@ -149,7 +149,9 @@ levels, takes the engine through global placement with its floorplan and scan ch
 on the placed engine and on the top placed against views of the placed engine. First it runs the view check's
 self-test (tests/handoff/selftest.py, about a second), which writes the views of a small design and holds the check
 to pass on them and to fail on nine bad inputs. On an idle machine of 15 cores `make ci` took 17.5 minutes from a
-clean clone with an empty HOME (ci-rehearsal-10, commit 303c53d, before the self-test was added).
+clean clone with an empty HOME (ci-rehearsal-10, commit 303c53d, before the self-test was added); with the
+self-test, from a clean clone of 2a17f7c with an empty HOME, it passed in 20.9 minutes beside a release run at four
+threads (ci-rehearsal-11).
 
 | target | what it does |
 |---|---|
