@@ -21,7 +21,8 @@ load of make-signoff-4, whose IR figures make-signoff-6 repeats (check-targets-7
 
 Release 1.1 (doc/release_1.1.rst) is built by make-signoff-6 (runs/make-signoff-6.rst): one `make signoff
 NUM_CORES=12` from a clean clone of commit 242a0d1 with an empty build folder, in one piece, 237 minutes (22:47 to 02:44 UTC), exit 0. The
-release commit is 3362af1; its build inputs are those of 242a0d1. Its verdicts:
+release commit is 3362af1; its build inputs are those of 242a0d1, but no `make signoff` from a clean checkout of
+3362af1 itself has been run (the view scripts were written while make-signoff-6 ran). Its verdicts:
 
 - **SIGNOFF PASS eq_engine** (30 passed; not applicable: frozen, antenna, rebuilt, levels; eq_engine-signoff-11):
   setup +15.5 ps, hold +0.63 ps. Under `--release` (eq_engine-release-4): SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, levels; record 15 of 15).
