@@ -24,16 +24,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The engine's timing view holds one arc a pin, from the late analysis and
-# without derates (write_timing_model ignores them), so the early derate above
-# left the engine's clock-to-output 12 ps longer than flat timing read it
-# (u_engine0 acc_rd_data[15] at FF: 211.6 ps on the view, 199.2 ps flat), and
-# the top met hold on paths that flat timing missed (check-flat-3). With 0.90 on
-# the engine's arcs, the top's analysis of release 1.0 read those paths 0.4 ps
-# below flat timing at FF and 1.2 ps above it at SS; 0.89 covers both.
+# The engine's views are a pair for each corner, written from the routed engine
+# with its own derates, early and late, so its arcs take none here.
 set engine_views [get_lib_cells -quiet */eq_engine]
 if {[llength $engine_views]} {
-    set_timing_derate -early 0.89 -cell_delay $engine_views
+    set_timing_derate -early 1.0 -cell_delay $engine_views
+    set_timing_derate -late 1.0 -cell_delay $engine_views
 }
 
 # test controls

@@ -9,15 +9,17 @@ export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(PROJECT_ROOT)/rtl/$(unit).s
 export SDC_FILE = $(PROJECT_ROOT)/constraints/leshan_eq.sdc
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_keep.tcl
 
-# engine abstract as its flow writes it, one Liberty view a corner
+# engine abstract, and its views as a pair a corner: each list names the late
+# view, and engine_views.tcl reads its early twin beside it
 ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/eq_engine/results/asap7/eq_engine/base
 export ENGINE_LEF = $(ENGINE_VIEWS)/eq_engine.lef
-export ENGINE_LIB_SLOW = $(ENGINE_VIEWS)/eq_engine_slow.lib
-export ENGINE_LIB_FAST = $(ENGINE_VIEWS)/eq_engine_fast.lib
+export ENGINE_LIB_SLOW = $(ENGINE_VIEWS)/eq_engine_slow_max.lib
+export ENGINE_LIB_FAST = $(ENGINE_VIEWS)/eq_engine_fast_max.lib
 export ADDITIONAL_LEFS = $(ENGINE_LEF)
 export ADDITIONAL_LIBS = $(ENGINE_LIB_SLOW)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_LIB_FAST)
+export PLATFORM_TCL = $(TOP_FLOW)/engine_views.tcl
 
 # floorplan: die from the engine abstract, engines and pins by script
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
