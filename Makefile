@@ -21,9 +21,9 @@ stamp = @mkdir -p $(@D); sha256sum $(1) >$@.sums || exit 1; \
         { cut -d' ' -f1 $@.sums; echo '$(2)'; } >$@.new; rm $@.sums; \
         if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
 
-# $(call orfs,CONFIG,WORK,TARGETS[,DONT_USE])
+# $(call orfs,CONFIG,WORK,TARGETS[,DONT_USE]); the top's configuration reads ENGINE_VIEWS
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(1) WORK_HOME=$(CURDIR)/$(2) \
-       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(if $(4),$(4),$(DONT_USE_CELLS))' $(3)
+       NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(if $(4),$(4),$(DONT_USE_CELLS))' ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) $(3)
 
 .PHONY: all
 all: engine-place
@@ -59,7 +59,7 @@ $(ENGINE_STAMPS)/cts: FORCE
 $(ENGINE_STAMPS)/route: FORCE
 	$(call stamp,flow/eq_engine/fastroute.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_size.tcl)
 $(ENGINE_STAMPS)/views: FORCE
-	$(call stamp,flow/eq_engine/views.tcl constraints/eq_engine.sdc)
+	$(call stamp,flow/eq_engine/views.tcl)
 
 $(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_STAMPS)/synth
 	$(call orfs,$(ENGINE_CONFIG),$(ENGINE_WORK),clean_synth synth,$(SYNTH_DONT_USE_CELLS))
@@ -115,14 +115,8 @@ $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_STAMPS)/gd
 	python3 flow/scripts/def_ends.py $(TECH_LEF) $(ENGINE_RESULTS)/6_final.def
 	$(call orfs,$(ENGINE_CONFIG),$(ENGINE_WORK),do-gds)
 
-# one corner a session; the slow one writes the LEF, last
-ENGINE_VIEW = $(call orfs,$(ENGINE_CONFIG),$(ENGINE_WORK),run RUN_SCRIPT=$(CURDIR)/flow/eq_engine/views.tcl \
-              VIEW_CORNER=$(1) RUN_LOG_NAME_STEM=7_views_$(1))
-
 $(ENGINE_RESULTS)/eq_engine.lef: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds $(ENGINE_STAMPS)/views
-	$(call ENGINE_VIEW,fast)
-	$(call ENGINE_VIEW,typ)
-	$(call ENGINE_VIEW,slow)
+	$(call orfs,$(ENGINE_CONFIG),$(ENGINE_WORK),run RUN_SCRIPT=$(CURDIR)/flow/eq_engine/views.tcl RUN_LOG_NAME_STEM=7_abstract)
 
 engine-check: $(ENGINE_RESULTS)/3_place.odb
 	openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
@@ -130,6 +124,9 @@ engine-check: $(ENGINE_RESULTS)/3_place.odb
 .PHONY: engine-signoff-early
 engine-signoff-early: $(ENGINE_RESULTS)/3_place.odb
 	signoff run signoff/eq_engine.toml -j $(NUM_CORES) --out $(ENGINE_WORK)/signoff-early --early $(ENGINE_RESULTS)/3_place.odb
+
+# the delivered views of both levels; the top is built against the engine's
+include flow/handoff.mk
 
 # leshan_eq
 -include flow/leshan_eq/targets.mk
@@ -147,4 +144,3 @@ pictures:
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/leshan_eq.boxes doc/leshan_eq_place.png 900
 	$(PYTHON_EXE) scripts/gds_picture.py $(ENGINE_RESULTS)/6_final.gds doc/eq_engine_route.png 260
 	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_RESULTS)/6_final.gds doc/leshan_eq_route.png 900
-include flow/handoff.mk

@@ -21,7 +21,9 @@ ci-engine: engine-check
 	signoff run signoff/eq_engine.toml --early $(ENGINE_RESULTS)/3_place.odb -j $(NUM_CORES) \
 		--out build/signoff/ci.eq_engine.early
 
-# views of the placed engine stand in for the routed engine's until it exists
+# Views of the placed engine stand in for the routed engine's delivered views, under their
+# names (an early and a late view a corner). Their arcs are estimates from placement, and
+# the view check does not judge them.
 $(ENGINE_STAMPS)/early-views: FORCE
 	$(call stamp,flow/eq_engine/early_views.tcl constraints/eq_engine.sdc)
 $(EARLY_VIEWS)/eq_engine.lef: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_STAMPS)/early-views

@@ -2,8 +2,16 @@
 HANDOFF_OUT ?= build/handoff
 HANDOFF_ENGINE ?= $(ENGINE_RESULTS)
 HANDOFF_TOP ?= $(TOP_RESULTS)
-HANDOFF_ENGINE_SIGNOFF ?= build/signoff/eq_engine
+HANDOFF_ENGINE_SIGNOFF ?= $(ENGINE_PARASITICS)
 HANDOFF_TOP_SIGNOFF ?= build/signoff/leshan_eq
+
+# The engine's views are made before the top is built, so they take signoff's extraction of the
+# routed engine from a run of the parasitics alone, in a folder of its own, since every run
+# empties its folder. The engine's whole sign-off extracts the same layout with the same rules.
+ENGINE_PARASITICS = build/signoff/eq_engine.parasitics
+$(ENGINE_PARASITICS)/report.json: $(HANDOFF_ENGINE)/6_final.odb
+	signoff run signoff/eq_engine.toml --only parasitics -j $(NUM_CORES) -D engine=$(HANDOFF_ENGINE) \
+		--out $(ENGINE_PARASITICS)
 
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift bist
@@ -40,15 +48,16 @@ handoff: $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_CHECKS)
 	@echo "handoff: views of eq_engine and leshan_eq in $(HANDOFF_OUT)"
 
 # eq_engine
-$(HANDOFF_ENGINE_DIR)/inputs.txt: FORCE
+# the routed engine, its abstract and its extraction come first
+$(HANDOFF_ENGINE_DIR)/inputs.txt: FORCE $(addprefix $(HANDOFF_ENGINE)/,6_final.odb 6_final.gds eq_engine.lef) \
+		$(HANDOFF_ENGINE_SIGNOFF)/report.json
 	$(call handoff_record,eq_engine,$(HANDOFF_ENGINE),$(HANDOFF_ENGINE_SIGNOFF))
 
 $(HANDOFF_ENGINE_DIR)/eq_engine.gds: $(HANDOFF_ENGINE_DIR)/inputs.txt
 	cp $(HANDOFF_ENGINE)/6_final.gds $@
 
-# the abstract is the flow's own (make engine-abstract), the one that the top was built
-# and signed off with
-$(HANDOFF_ENGINE_DIR)/eq_engine.lef: $(HANDOFF_TOP_DIR)/inputs.txt
+# the abstract is the flow's own (make engine-abstract)
+$(HANDOFF_ENGINE_DIR)/eq_engine.lef: $(HANDOFF_ENGINE_DIR)/inputs.txt
 	cp $(HANDOFF_ENGINE)/eq_engine.lef $@
 
 $(HANDOFF_ENGINE_DIR)/eq_engine_%.spef: $(HANDOFF_ENGINE_DIR)/inputs.txt
@@ -66,10 +75,10 @@ $(HANDOFF_ENGINE_DIR)/eq_engine_%.sdc: $(HANDOFF_ENGINE_DIR)/inputs.txt constrai
 		HANDOFF_OUTPUT=$@)
 
 # leshan_eq
-# The top's sessions read the engine's views that the top's sign-off read: the flow's
-# (make engine-abstract), checked by inputs.txt.
+# The top's sessions read the engine's views that the top was built and signed off
+# with (ENGINE_VIEWS), checked by inputs.txt.
 $(HANDOFF_TOP_DIR)/inputs.txt: FORCE
-	$(call handoff_record,leshan_eq,$(HANDOFF_TOP),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_ENGINE))
+	$(call handoff_record,leshan_eq,$(HANDOFF_TOP),$(HANDOFF_TOP_SIGNOFF),$(ENGINE_VIEWS))
 
 $(HANDOFF_TOP_DIR)/leshan_eq.gds: $(HANDOFF_TOP_DIR)/inputs.txt
 	cp $(HANDOFF_TOP)/6_final.gds $@
@@ -86,7 +95,7 @@ $(HANDOFF_TOP_DIR)/leshan_eq.v: $(HANDOFF_TOP_DIR)/inputs.txt scripts/handoff_vi
 $(HANDOFF_TOP_DIR)/leshan_eq_%.sdc: $(HANDOFF_TOP_DIR)/inputs.txt constraints/leshan_eq.sdc \
 		scripts/handoff_sdc.tcl scripts/handoff_libraries.tcl
 	$(call handoff_session,handoff_sdc.tcl,leshan_eq_sdc_$*,HANDOFF_MODE=$* HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb \
-		HANDOFF_SDC=constraints/leshan_eq.sdc HANDOFF_ENGINE_VIEWS=$(HANDOFF_ENGINE) \
+		HANDOFF_SDC=constraints/leshan_eq.sdc HANDOFF_ENGINE_VIEWS=$(ENGINE_VIEWS) \
 		$(foreach corner,$(HANDOFF_CORNERS), \
 		HANDOFF_SPEF_$(corner)=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_tag,$(corner)).spef) \
 		HANDOFF_OUTPUT=$@)
@@ -103,7 +112,7 @@ HANDOFF_ENGINE_TIMING = HANDOFF_LEVEL=eq_engine HANDOFF_CORNER=$* HANDOFF_DB=$(H
     HANDOFF_SDC=constraints/eq_engine.sdc HANDOFF_SPEF=$(HANDOFF_ENGINE_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef
 HANDOFF_TOP_TIMING = HANDOFF_LEVEL=leshan_eq HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_TOP)/6_final.odb \
     HANDOFF_SDC=constraints/leshan_eq.sdc HANDOFF_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(call handoff_tag,$*).spef \
-    HANDOFF_ENGINE_VIEWS=$(HANDOFF_ENGINE)
+    HANDOFF_ENGINE_VIEWS=$(ENGINE_VIEWS)
 
 # $(call handoff_modes,DIR,CORNER): the check's and the writer's list of mode tables
 handoff_modes = $(subst $(handoff_space),$(handoff_comma),$(foreach mode,$(HANDOFF_MODES),$(mode)=$(1)/timing/$(2)/$(mode).tsv))

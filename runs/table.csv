@@ -160,3 +160,4 @@ handoff-1,2026-12-23,3362af1,both,handoff,,,,,,,,"make -j9 handoff on make-signo
 view-check-1,2026-12-23,3362af1,both,handoff,,,,,,,,"runs/view-check-1.sh: the view check on views made as release 1.0 made them, on make-signoff-6's builds: FAIL at both levels (434 and 291 failures); top late clock-to-output up to 105.9 ps optimistic at SS, clk clock tree minimum above maximum; engine flow views up to 51.9 ps; VDD and VSS signal pins"
 ci-rehearsal-11,2026-12-23,2a17f7c,both,ci,,,,,,,,"'.ci/run' in a clean clone with an empty HOME, beside leshan_eq-release-2 (-j 4): exit 0 in 20.9 min (02:56 to 03:17 UTC); the view check's self-test PASS (nine bad inputs caught); lock, design, bench, coverage, mutants PASS at both levels; floorplan and early sign-offs PARTIAL (5 passed each)"
 leshan_eq-release-2,2026-12-23,4fde860,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"signoff run --release -j 4 --out build/signoff/release.leshan_eq on leshan_eq-route-9 in make-signoff-6's clone at 4fde860, 02:41 to 03:59: SIGNOFF PASS (31 passed; not applicable: frozen, antenna, rebuilt); record 16 of 16; DRC 4452 s"
+views-1,2026-12-23,none,leshan_eq,signoff,0.070543,0,0.002366,,,,,"release 1.1 top (leshan_eq-route-9) with handoff-1 engine views and the new SDC: signoff --only sdc,timing -j 4 FAIL on electrical only (u_engine1 scan_out[2] net 375.5 ps at output617/A and 23.78 fF at SS; the views now carry the engine outputs drive and max_capacitance), sdc 30 of 30 with timing.depth_derates, slack 54 of 54; scripts/check_pair.tcl with both views: setup +70.5 ps at SS, hold +2.4 ps at FF, PASS in all six sessions; CI ci-engine and ci-top at 4 threads 19.5 min, green after the toml change"

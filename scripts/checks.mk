@@ -7,7 +7,7 @@ FLAT_TOP ?= build/checks/so-top
 FLAT_MODES = func shift bist
 FLAT_CORNERS = SS FF
 
-.PHONY: check-fourstate check-scan check-targets check-flat check-flat-parasitics power-activity checks signoff
+.PHONY: check-fourstate check-scan check-targets check-flat check-flat-parasitics check-pair power-activity checks signoff
 
 check-fourstate:
 	scripts/check_fourstate.sh
@@ -26,7 +26,7 @@ power-activity:
 	@for run in workload virus; do \
 	    for level in top engine; do \
 	        POWER_WORK=$(POWER_WORK) POWER_RUN=$$run POWER_LEVEL=$$level POWER_SIGNOFF=$(SIGNOFF_ENGINE) \
-	            POWER_TOP_SIGNOFF=$(SIGNOFF_TOP) openroad -exit -no_init -threads $(NUM_CORES) scripts/power_report.tcl \
+	            POWER_TOP_SIGNOFF=$(SIGNOFF_TOP) POWER_ENGINE_LIB=$(abspath $(ENGINE_VIEWS))/eq_engine_typ_max.lib openroad -exit -no_init -threads $(NUM_CORES) scripts/power_report.tcl \
 	            >$(POWER_WORK)/$$run.$$level.log 2>&1 || { tail -1 $(POWER_WORK)/$$run.$$level.log; exit 1; }; \
 	    done; \
 	done
@@ -50,20 +50,39 @@ check-flat:
 	exit $$status
 check-flat: | build/checks
 
+# Signoff reads one engine view a corner, so the top is timed here with the engine's early and
+# late views together, on the final database with signoff's parasitics, one session a mode and corner.
+PAIR_DB ?= $(TOP_RESULTS)/6_final.odb
+PAIR_PARASITICS ?= $(SIGNOFF_TOP)/parasitics
+PAIR_VIEWS ?= $(ENGINE_VIEWS)
+PAIR_LOGS ?= build/checks
+check-pair:
+	@mkdir -p $(PAIR_LOGS); status=0; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        log=$(PAIR_LOGS)/pair_$${mode}_$${corner}.log; \
+	        PAIR_MODE=$$mode PAIR_CORNER=$$corner PAIR_DB=$(PAIR_DB) PAIR_PARASITICS=$(PAIR_PARASITICS) PAIR_VIEWS=$(PAIR_VIEWS) \
+	            openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_pair.tcl >$$log 2>&1 || status=1; \
+	        grep -h '^pair ' $$log || { echo "pair $$mode $$corner FAIL: no verdict, see $$log"; status=1; }; \
+	    done; \
+	done; \
+	exit $$status
+
 build/checks:
 	mkdir -p $@
 
 checks:
 	@status=0; \
-	for check in check-fourstate check-scan power-activity check-targets check-flat; do \
+	for check in check-fourstate check-scan power-activity check-targets check-flat check-pair; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-# every level to GDS, signoff on each, then the checks above on the same builds
-signoff: engine-finish engine-abstract top-finish
+# every level to GDS, the top against the engine's delivered views once they pass their check,
+# signoff on each, then the checks above on the same builds
+signoff: engine-finish engine-abstract $(TOP_ENGINE_CHECK) top-finish
 	@status=0; \
 	signoff run signoff/eq_engine.toml -j $(NUM_CORES) --out $(SIGNOFF_ENGINE) || status=1; \
-	signoff run signoff/leshan_eq.toml -j $(NUM_CORES) --out $(SIGNOFF_TOP) || status=1; \
+	signoff run signoff/leshan_eq.toml -j $(NUM_CORES) -D engine=$(ENGINE_VIEWS) --out $(SIGNOFF_TOP) || status=1; \
 	$(MAKE) --no-print-directory checks FLAT_ENGINE=$(SIGNOFF_ENGINE) FLAT_TOP=$(SIGNOFF_TOP) || status=1; \
 	exit $$status

@@ -4,8 +4,11 @@
 usage: handoff_inputs.py LEVEL RESULTS SIGNOFF [ENGINE_VIEWS]
 
 RESULTS is the level's flow results folder, SIGNOFF its signoff output folder. The database and GDS
-must be the ones that signoff judged; for the top, ENGINE_VIEWS must hold the engine's abstract and
-timing views that the top's signoff read. The record goes to standard output.
+must be the ones that signoff judged. The engine's views are made before the top is built, from a
+run of signoff's parasitics alone, which judges the database but not the GDS. For the top,
+ENGINE_VIEWS must hold the engine's abstract, GDS and delivered views that the top's signoff read:
+signoff reads one view of each pair, and its twin must lie beside it. The record goes to standard
+output.
 """
 
 import hashlib
@@ -35,9 +38,13 @@ def require(path, variable):
     return path
 
 
+def named(report, suffix):
+    return [digest for path, digest in report["inputs"].items() if path.endswith(suffix)]
+
+
 def judged(report, suffix):
     """the checksum that the signoff run recorded for an input whose path ends in suffix"""
-    found = [digest for path, digest in report["inputs"].items() if path.endswith(suffix)]
+    found = named(report, suffix)
     if len(found) != 1:
         fail(f"the signoff report names {len(found)} inputs ending in {suffix}, not one")
     return found[0]
@@ -55,25 +62,44 @@ def main():
         report = json.load(handle)
     if report.get("top") != level or "inputs" not in report:
         fail(f"{report_path} is not a signoff report of {level}")
-    if report.get("not_run"):
-        fail(f"{report_path} is a partial run (not run: {', '.join(report['not_run'])})")
+    partial = bool(report.get("not_run"))
+    if partial and (level != "eq_engine" or report["checks"].get("parasitics", {}).get("status") != "pass"):
+        fail(f"{report_path} is a partial run (not run: {', '.join(report['not_run'])})"
+             + (" whose parasitics did not pass" if level == "eq_engine" else ""))
 
-    lines = [f"signoff {os.path.abspath(signoff)} verdict {report['verdict']}"]
-    checked = [(os.path.join(results, "6_final.odb"), variable, f"/{level}/base/6_final.odb"),
-               (os.path.join(results, "6_final.gds"), variable, f"/{level}/base/6_final.gds")]
-    if level == "leshan_eq":
+    lines = [f"signoff {os.path.abspath(signoff)} verdict {report['verdict']}"
+             + (" (parasitics alone)" if partial else "")]
+    checked = [(os.path.join(results, "6_final.odb"), variable, f"/{level}/base/6_final.odb")]
+    recorded = []
+    if partial:
+        recorded += [(os.path.join(results, "6_final.gds"), variable, "copied")]
+    else:
+        checked.append((os.path.join(results, "6_final.gds"), variable, f"/{level}/base/6_final.gds"))
+    if level == "eq_engine":
+        recorded.append((os.path.join(results, "eq_engine.lef"), variable, "copied"))
+    else:
         if len(sys.argv) != 5:
             fail("the top needs the engine's views")
         views = sys.argv[4]
-        checked.append((os.path.join(views, "eq_engine.lef"), "HANDOFF_ENGINE", "/eq_engine/base/eq_engine.lef"))
+        for name in ("eq_engine.lef", "eq_engine.gds"):
+            checked.append((os.path.join(views, name), "ENGINE_VIEWS", f"/{name}"))
         for corner in CORNERS:
-            name = f"eq_engine_{corner}.lib"
-            checked.append((os.path.join(views, name), "HANDOFF_ENGINE", f"/eq_engine/base/{name}"))
+            pair = [f"eq_engine_{corner}_{side}.lib" for side in ("max", "min")]
+            read = [name for name in pair if named(report, f"/{name}")]
+            if len(read) != 1:
+                fail(f"the signoff report names {len(read)} of {' and '.join(pair)}, not one")
+            for name in pair:
+                if name in read:
+                    checked.append((os.path.join(views, name), "ENGINE_VIEWS", f"/{name}"))
+                else:
+                    recorded.append((os.path.join(views, name), "ENGINE_VIEWS", f"twin of the judged {read[0]}"))
     for path, owner, suffix in checked:
         digest = checksum(require(path, owner))
         if digest != judged(report, suffix):
             fail(f"{path} is not the file that the signoff run in {signoff} judged")
         lines.append(f"{digest}  {os.path.abspath(path)}  judged")
+    for path, owner, note in recorded:
+        lines.append(f"{checksum(require(path, owner))}  {os.path.abspath(path)}  {note}")
 
     for corner, tag in CORNERS.items():
         path = require(os.path.join(signoff, "parasitics", f"{tag}.spef"), signoff_variable)

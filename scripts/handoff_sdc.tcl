@@ -14,7 +14,11 @@ define_corners {*}$corners
 foreach corner $corners {
     read_corner_libraries $corner 1
     if {[info exists ::env(HANDOFF_ENGINE_VIEWS)]} {
-        read_liberty -corner $corner $::env(HANDOFF_ENGINE_VIEWS)/eq_engine_$corner.lib
+        set late $::env(HANDOFF_ENGINE_VIEWS)/eq_engine_${corner}_max.lib
+        set early $::env(HANDOFF_ENGINE_VIEWS)/eq_engine_${corner}_min.lib
+        require_files $late $early
+        read_liberty -corner $corner -max $late
+        read_liberty -corner $corner -min $early
     }
 }
 read_sram_library $corners

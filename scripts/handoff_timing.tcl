@@ -6,7 +6,8 @@
 # HANDOFF_DB         the level's final database
 # HANDOFF_SPEF       signoff's parasitics of the corner
 # HANDOFF_SDC        the level's constraints
-# HANDOFF_ENGINE_VIEWS  (top only) the folder with the engine's views that the top's sign-off read
+# HANDOFF_ENGINE_VIEWS  (top only) the folder with the engine's delivered views, early and late,
+#                    that the top was built and signed off with
 # HANDOFF_PHASE      ports: with the SDC as written (its BUFx4 drivers), the slew that the driver
 #                    gives at each input, the capacitance of each input and the block's area;
 #                    timing: the port timing of one mode (HANDOFF_MODE), with HANDOFF_PORTS from
@@ -14,7 +15,7 @@
 # HANDOFF_OUTPUT     the table written
 #
 # The timing phase reads the SDC of its mode as signoff does (propagated clocks, signoff's
-# parasitics, the 5% derates and the engines' 0.89 early derate at the top), with two changes:
+# parasitics, the 5% derates, and at the top the engines' pair of views without derates), with two changes:
 # clock uncertainty is set to 0, since it is the user's, and every input, the clock ports too,
 # is driven by its transition instead of a driving cell, so that each figure counts from the
 # pin, as a Liberty arc does. The user's own driver into the pin's capacitance is the user's.
@@ -57,9 +58,12 @@ set probe_load 11
 
 read_corner_libraries $corner
 if {$level eq "leshan_eq"} {
-    set engine_view $::env(HANDOFF_ENGINE_VIEWS)/eq_engine_$corner.lib
-    require_files $engine_view
-    read_liberty $engine_view
+    # the pair before the design is linked, since a later read is ignored
+    set late $::env(HANDOFF_ENGINE_VIEWS)/eq_engine_${corner}_max.lib
+    set early $::env(HANDOFF_ENGINE_VIEWS)/eq_engine_${corner}_min.lib
+    require_files $late $early
+    read_liberty -max $late
+    read_liberty -min $early
 } else {
     read_sram_library
 }

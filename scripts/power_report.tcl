@@ -58,13 +58,10 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_64x256.lib
 
-# the top sees each engine through its own typical model, which the engine's database came with
+# the top sees each engine through its delivered late view at TT
 if {$level eq "top"} {
-    set stream [open $work/engine.source.txt]
-    set engine_source [file join $root [string trim [read $stream]]]
-    close $stream
     set engine_lib [expr {[info exists ::env(POWER_ENGINE_LIB)] ? $::env(POWER_ENGINE_LIB) \
-                              : "[file dirname $engine_source]/eq_engine_typ.lib"}]
+                              : "$root/build/handoff/eq_engine/eq_engine_typ_max.lib"}]
     if {![file readable $engine_lib]} {
         fail "cannot read the engine's typical model $engine_lib (POWER_ENGINE_LIB)"
     }

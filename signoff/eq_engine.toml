@@ -7,10 +7,13 @@ design = "designs/eq_engine.json"
 [limits]
 size_ratio = 0.75
 
+[vars]
+engine = "build/eq_engine/results/asap7/eq_engine/base"
+
 [files]
-synth = "build/eq_engine/results/asap7/eq_engine/base/1_2_yosys.v"
-odb = "build/eq_engine/results/asap7/eq_engine/base/6_final.odb"
-gds = "build/eq_engine/results/asap7/eq_engine/base/6_final.gds"
+synth = "$engine/1_2_yosys.v"
+odb = "$engine/6_final.odb"
+gds = "$engine/6_final.gds"
 
 [[mode]]
 name = "func"

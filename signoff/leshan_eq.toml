@@ -9,7 +9,7 @@ patience = 3
 size_ratio = 0.75
 
 [vars]
-engine = "build/eq_engine/results/asap7/eq_engine/base"
+engine = "build/handoff/eq_engine"
 top = "build/leshan_eq/results/asap7/leshan_eq/base"
 
 [files]
@@ -33,11 +33,15 @@ sdc = ["constraints/leshan_eq.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The engine's delivered views are an early and a late view a corner, and a macro takes one
+# file a corner: the late view at slow and typical, where setup binds, and the early view at
+# fast, where hold binds. scripts/check_pair.tcl (make checks) times the top with both views
+# at SS and FF in every mode.
 [[macro]]
 name = "eq_engine"
 lef = "$engine/eq_engine.lef"
-gds = "$engine/6_final.gds"
-lib = { slow = "$engine/eq_engine_slow.lib", typical = "$engine/eq_engine_typ.lib", fast = "$engine/eq_engine_fast.lib" }
+gds = "$engine/eq_engine.gds"
+lib = { slow = "$engine/eq_engine_slow_max.lib", typical = "$engine/eq_engine_typ_max.lib", fast = "$engine/eq_engine_fast_min.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -63,6 +67,12 @@ reason = "address, data and direction are held from the request until the acknow
 # u_dft_ctrl.test_mode needs no entry: the SDC holds it constant by case analysis in every mode (the
 # test-control register takes no write while shifting or in test mode), so no path leaves it, and an
 # entry for it matched no crossing in the final netlist (leshan_eq-signoff-1)
+
+# The engine's delivered views are written from the routed engine with its own derates (5% on its
+# cells and nets, 10% on its SRAMs), so the top's SDC sets 1.0 early and late on their arcs, which
+# the derate bar would otherwise read as a cell derate under 5%.
+[timing]
+depth_derates = "the engine's views already carry the engine's own early and late derates, so the top sets 1.0 on the eq_engine cell to avoid derating its arcs twice; the whole design keeps 0.95 and 1.05 on cells and nets"
 
 # scan ports, a fifth of the period each way in every mode
 [[timing.port]]

@@ -16,7 +16,11 @@ source $::env(ENGINE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name eq_engine_$corner -cell_name eq_engine $out/eq_engine_$corner.lib
+# The top reads an early and a late view a corner by the delivered views' names. One
+# model of the late analysis without derates serves as both, which is an estimate.
+foreach side {max min} {
+    write_timing_model -library_name eq_engine_${corner}_$side -cell_name eq_engine $out/eq_engine_${corner}_$side.lib
+}
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/eq_engine.lef

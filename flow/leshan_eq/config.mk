@@ -9,9 +9,9 @@ export VERILOG_FILES = $(foreach unit,$(TOP_UNITS),$(PROJECT_ROOT)/rtl/$(unit).s
 export SDC_FILE = $(PROJECT_ROOT)/constraints/leshan_eq.sdc
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_keep.tcl
 
-# engine abstract, and its views as a pair a corner: each list names the late
-# view, and engine_views.tcl reads its early twin beside it
-ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/eq_engine/results/asap7/eq_engine/base
+# engine abstract, and its delivered views as a pair a corner: each list names
+# the late view, and engine_views.tcl reads its early twin beside it
+ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/handoff/eq_engine
 export ENGINE_LEF = $(ENGINE_VIEWS)/eq_engine.lef
 export ENGINE_LIB_SLOW = $(ENGINE_VIEWS)/eq_engine_slow_max.lib
 export ENGINE_LIB_FAST = $(ENGINE_VIEWS)/eq_engine_fast_max.lib
@@ -103,7 +103,7 @@ export ECO_SDC = $(TOP_SDC)
 
 # finish
 # the early views of the placed engine come without a GDS
-ENGINE_GDS = $(wildcard $(ENGINE_VIEWS)/6_final.gds)
+ENGINE_GDS = $(wildcard $(ENGINE_VIEWS)/eq_engine.gds)
 export ADDITIONAL_GDS = $(ENGINE_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*$(if $(ENGINE_GDS),,|eq_engine)
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

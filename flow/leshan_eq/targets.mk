@@ -3,8 +3,15 @@ TOP_WORK = build/leshan_eq
 TOP_RESULTS = $(TOP_WORK)/results/asap7/leshan_eq/base
 include flow/leshan_eq/units.mk
 TOP_RTL = $(TOP_UNITS:%=rtl/%.sv)
-ENGINE_VIEWS ?= $(ENGINE_RESULTS)
-TOP_ENGINE_VIEWS = $(addprefix $(ENGINE_VIEWS)/,eq_engine.lef eq_engine_slow.lib eq_engine_fast.lib)
+
+# the engine's delivered views and abstract (flow/handoff.mk), or views kept elsewhere
+ENGINE_VIEWS ?= $(HANDOFF_ENGINE_DIR)
+TOP_ENGINE_VIEWS = $(addprefix $(ENGINE_VIEWS)/,eq_engine.lef \
+    $(foreach corner,slow typ fast,eq_engine_$(corner)_max.lib eq_engine_$(corner)_min.lib))
+# the delivered views pass their check before the top reads them, and bring the engine's GDS
+TOP_ENGINE_DELIVERED = $(filter $(abspath $(HANDOFF_ENGINE_DIR)),$(abspath $(ENGINE_VIEWS)))
+TOP_ENGINE_CHECK = $(if $(TOP_ENGINE_DELIVERED),$(HANDOFF_ENGINE_DIR)/view_check.txt)
+TOP_ENGINE_GDS = $(if $(TOP_ENGINE_DELIVERED),$(HANDOFF_ENGINE_DIR)/eq_engine.gds)
 TOP_SETTINGS = flow/common.mk $(TOP_CONFIG) flow/leshan_eq/units.mk flow/leshan_eq/synth_keep.tcl constraints/leshan_eq.sdc
 TOP_FLOORPLAN = $(addprefix flow/leshan_eq/,outline.tcl pin_order.tcl pins.tcl macros.tcl bump_plan.tcl pdn.tcl)
 TOP_STAMPS = $(TOP_WORK)/stamps
@@ -21,11 +28,11 @@ top-finish: $(TOP_RESULTS)/6_final.gds
 # Synthesis and the floorplan see only the engine's outline and ports (its LEF);
 # placement is timing-driven, so it and the stages after it also follow the
 # engine's Liberty views.
-$(TOP_STAMPS)/synth: FORCE $(ENGINE_VIEWS)/eq_engine.lef
+$(TOP_STAMPS)/synth: FORCE $(ENGINE_VIEWS)/eq_engine.lef $(TOP_ENGINE_CHECK)
 	$(call stamp,$(TOP_RTL) $(TOP_SETTINGS) $(ENGINE_VIEWS)/eq_engine.lef,$(DONT_USE_CELLS))
 $(TOP_STAMPS)/floorplan: FORCE
 	$(call stamp,$(TOP_FLOORPLAN) flow/scripts/scan_swap.tcl)
-$(TOP_STAMPS)/place: FORCE $(TOP_ENGINE_VIEWS)
+$(TOP_STAMPS)/place: FORCE $(TOP_ENGINE_VIEWS) $(TOP_ENGINE_CHECK)
 	$(call stamp,flow/scripts/scan_stitch.tcl $(TOP_ENGINE_VIEWS))
 $(TOP_STAMPS)/cts: FORCE
 	$(call stamp,flow/leshan_eq/before_cts.tcl flow/leshan_eq/after_cts.tcl)
@@ -58,13 +65,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 top-eco:
 	$(call ECO,$(TOP_CONFIG),$(TOP_WORK),leshan_eq)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish $(TOP_ENGINE_GDS)
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-finish)
 	python3 flow/scripts/def_ends.py $(TECH_LEF) $(TOP_RESULTS)/6_final.def
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-gds)
-
-# the engine's Liberty views come with its abstract
-$(addprefix $(ENGINE_RESULTS)/,eq_engine_slow.lib eq_engine_fast.lib eq_engine_typ.lib): $(ENGINE_RESULTS)/eq_engine.lef ;
 
 # slack at both corners with placement parasitics, in logs/.../3_place_timing.log
 top-timing: $(TOP_RESULTS)/3_place.odb
