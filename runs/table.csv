@@ -160,3 +160,4 @@ handoff-1,2026-12-23,3362af1,both,handoff,,,,,,,,"make -j9 handoff on make-signo
 view-check-1,2026-12-23,3362af1,both,handoff,,,,,,,,"runs/view-check-1.sh: the view check on views made as release 1.0 made them, on make-signoff-6's builds: FAIL at both levels (434 and 291 failures); top late clock-to-output up to 105.9 ps optimistic at SS, clk clock tree minimum above maximum; engine flow views up to 51.9 ps; VDD and VSS signal pins"
 ci-rehearsal-11,2026-12-23,2a17f7c,both,ci,,,,,,,,"'.ci/run' in a clean clone with an empty HOME, beside leshan_eq-release-2 (-j 4): exit 0 in 20.9 min (02:56 to 03:17 UTC); the view check's self-test PASS (nine bad inputs caught); lock, design, bench, coverage, mutants PASS at both levels; floorplan and early sign-offs PARTIAL (5 passed each)"
 leshan_eq-release-2,2026-12-23,4fde860,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"signoff run --release -j 4 --out build/signoff/release.leshan_eq on leshan_eq-route-9 in make-signoff-6's clone at 4fde860, 02:41 to 03:59: SIGNOFF PASS (31 passed; not applicable: frozen, antenna, rebuilt); record 16 of 16; DRC 4452 s"
+hold-census-1,2026-12-23,a78fde8,both,probe,,,,,,,,"scripts/hold_census.tcl and scripts/clock_census.tcl on make-signoff-6's builds (eq_engine-route-10, leshan_eq-route-9), nothing rebuilt: engine 2,694 hold buffers (2,197 on scan links between clock branches, 390 on inputs), top 3,334 and 57 ECO delay cells (1,522 on ADC inputs, 1,185 between u_adapt's gated branches, 317 on engine outputs); top register skew 124.1 ps at SS without derates; root chain of twelve BUFx12 281.9 ps at SS, made by the tree builder; 3_place.odb stops the census (exit 1)"
