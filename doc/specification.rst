@@ -389,6 +389,62 @@ after synthesis, in chains of one clock. The scan flops have an inverting output
 its length. ``test_mode`` forces every clock gate on and holds the SRAM chip enables low. The test-control register
 and the synchronizers are on no chain.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the centre of the south edge and splits at the port into two branches. The engines' branch
+carries the eight engine ``clk`` pins, each behind a ``BUFx12`` placed in the spine just below it. The register
+branch carries the top's registers and its nine clock gates behind a chain of ``BUFx12`` at its root, the root
+delay. Every clock buffer is ``BUFx12_ASAP7_75t_L``, and clock wires are routed from M4 up.
+
+An engine clocks its registers some time after its pin. Its views give that insertion as the earliest sink in
+the early view and the latest sink in the late view, each with the engine's own derates, as tables of the pin's
+slew. The engine's registers are taken at the pin's arrival plus the middle of the two, where the derates
+cancel: 266 ps at SS for a pin slew of about 15 ps, within 6 ps of the engine's own mean port register
+(260.6 ps). The top's registers must arrive at the engines' mean, so the root delay is
+
+    D = P + I - T
+
+where P is the mean arrival at the engines' pins, I the engine's insertion middle and T the register branch's
+own latency without the chain. At SS on placement parasitics P is about 290 ps, I 266 ps and T about 300 ps,
+which gives 10 buffers of 23.6 ps: 264 ps from the port to the register branch's root buffer at SS and 153 ps at
+FF (leshan_eq-cts-6). P is set by the engines' branch as the tree builder lays it out. Without delay buffers
+the pins arrive between 192 and 296 ps, and u_engine7, which alone sits behind an extra leaf buffer, is the
+latest. The other engines get up to three buffers ahead of their pin buffers to meet the top's registers, and
+the chain is sized to their mean. A branch that reached every pin at the earliest engine's arrival would remove
+about four buffers of root delay. The clock tree's delay buffers (chain and pin buffers, 26 cells) draw
+0.15 mW at SS in the flow's estimate with the clock's own activity.
+
+Each clock gate is fed from the register branch's buffer within 60 um whose arrival, plus the gate's own delay
+to its registers, comes nearest the ungated registers, with whole buffers ahead of the gate for the rest. A gate
+must not hang on the upper levels of the register branch, whose wires it would slow for half the tree.
+
+The top's registers must lie within 50 ps of each other at SS without derates. That spread sets the hold
+margin of the scan links. The samples' minimum input delay of 0 counts from the register nearest the mean, and
+OpenSTA credits no shared clock path between that reference and a capture register, so every input bit also
+carries the 5% derates of the whole latency (about 32 ps at FF). Each 10 ps of FF latency removed from the tree
+saves 1 ps of hold on each sample bit.
+
+The tree builder cannot place these branches as planned, so flow/leshan_eq/after_cts.tcl rebuilds them after
+it:
+
+- It takes the delay buffers out of the engines' branch. The tree builder puts the clock gates on that branch,
+  since a gate is no register, and balances gates and engines there with delay buffers.
+- It reads each engine's insertion through the timing engine, from a clock of its own on the engine's pin
+  (``report_clock_latency -include_internal_latency``), and stops with an error when the pin has no clock tree
+  arc. OpenSTA evaluates those arcs from the view linked first (SS) at every corner, so the balance is made at
+  SS.
+- It shortens or lengthens the root chain by whole buffers until the ungated registers meet the engines' mean.
+  The tree builder sized the chain by the late SS view's latest sink at zero slew, averaged over both edges
+  (319.8 ps), which is about two buffers too long.
+- It moves every clock gate to its tap and gives any engine still early by more than half a buffer up to three
+  buffers ahead of its pin buffer.
+
+In leshan_eq-cts-6 the top's registers spread 50.5 ps at SS (31.8 ps at FF) at the clock tree, against 121 ps
+in release 1.1, and 59.3 ps at global route. The ungated registers alone spread 55.4 ps on global-route
+parasitics against 22 ps at the clock tree, because the tree is balanced on placement parasitics with the M5
+clock model, so the 50 ps target is not met at global route.
+
 Floorplan and power
 -------------------
 

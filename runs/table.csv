@@ -160,3 +160,7 @@ handoff-1,2026-12-23,3362af1,both,handoff,,,,,,,,"make -j9 handoff on make-signo
 view-check-1,2026-12-23,3362af1,both,handoff,,,,,,,,"runs/view-check-1.sh: the view check on views made as release 1.0 made them, on make-signoff-6's builds: FAIL at both levels (434 and 291 failures); top late clock-to-output up to 105.9 ps optimistic at SS, clk clock tree minimum above maximum; engine flow views up to 51.9 ps; VDD and VSS signal pins"
 ci-rehearsal-11,2026-12-23,2a17f7c,both,ci,,,,,,,,"'.ci/run' in a clean clone with an empty HOME, beside leshan_eq-release-2 (-j 4): exit 0 in 20.9 min (02:56 to 03:17 UTC); the view check's self-test PASS (nine bad inputs caught); lock, design, bench, coverage, mutants PASS at both levels; floorplan and early sign-offs PARTIAL (5 passed each)"
 leshan_eq-release-2,2026-12-23,4fde860,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"signoff run --release -j 4 --out build/signoff/release.leshan_eq on leshan_eq-route-9 in make-signoff-6's clone at 4fde860, 02:41 to 03:59: SIGNOFF PASS (31 passed; not applicable: frozen, antenna, rebuilt); record 16 of 16; DRC 4452 s"
+leshan_eq-cts-6,2026-12-23,5692d4b+,leshan_eq,grt,0.1732,0,0.0060,0,,,12508,"do-cts and do-5_1_grt (NUM_CORES=4) on make-signoff-6's placed top with the delivered engine views: engine insertion read through OpenSTA (stops with FLW-0967 on views without arcs), gates off the engines' tree, root 10 BUFx12 (236 ps) for 12 (296 ps); 1843 hold buffers at CTS and 232 at GRT; top skew 50.5 ps SS at CTS, 59.3 ps at GRT (no derates); slacks are GRT's, hold at FF before the ECO; record runs/leshan_eq-cts-6.rst"
+leshan_eq-cts-7,2026-12-23,5692d4b+,leshan_eq,grt,,,,0,,,12508,"as leshan_eq-cts-6 with the gates' buffers counted after the move: 2286 hold buffers at CTS and 232 at GRT; the gates on upper tree levels slowed the ADC input registers' subtree; ungated registers 64.7 ps apart at GRT (SS); not kept; record runs/leshan_eq-cts-7.rst"
+leshan_eq-cts-8,2026-12-23,5692d4b+,leshan_eq,cts,0.1583,0,0.0058,,,,12508,"leaves of the ADC input registers moved earlier: 971 other registers moved with them, input registers 27 ps late, 3571 hold buffers at CTS, skew 113.2 ps; rejected, not taken to GRT; record runs/leshan_eq-cts-8.rst"
+leshan_eq-cts-9,2026-12-23,5692d4b+,leshan_eq,cts,0.1763,0,0.0054,,,,12508,"leshan_eq-cts-6 with each field_sum gate's single buffer ahead of its leaves taken out: the ICGx1 slowed to about 110 ps, taps on the first and second levels, 2335 hold buffers at CTS, skew 75.7 ps; rejected; record runs/leshan_eq-cts-9.rst"

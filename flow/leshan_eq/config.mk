@@ -83,8 +83,10 @@ export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_SLEW_MARGIN_PCT = 1
 
 # clock tree
-# Each engine's clk pin is a sink that the tree builder balances by the
-# insertion delay in the engine's Liberty view (its clock_tree_path arcs).
+# The tree builder puts the engines' clk pins and the clock gates on a macro
+# tree and holds the register tree back by the engine view's latest sink at
+# zero slew, averaged over both edges. after_cts.tcl sets that root delay again
+# from the engines' insertion as the timing engine reads it.
 export TOP_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # The macro tree clustered four of the engines' clk pins, 66.5 um apart in one row,
 # on one leaf whose net spanned 200 um and took 86 ps at FF once routed, which the
