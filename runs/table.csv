@@ -162,3 +162,7 @@ ci-rehearsal-11,2026-12-23,2a17f7c,both,ci,,,,,,,,"'.ci/run' in a clean clone wi
 leshan_eq-release-2,2026-12-23,4fde860,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"signoff run --release -j 4 --out build/signoff/release.leshan_eq on leshan_eq-route-9 in make-signoff-6's clone at 4fde860, 02:41 to 03:59: SIGNOFF PASS (31 passed; not applicable: frozen, antenna, rebuilt); record 16 of 16; DRC 4452 s"
 views-1,2026-12-23,none,leshan_eq,signoff,0.070543,0,0.002366,,,,,"release 1.1 top (leshan_eq-route-9) with handoff-1 engine views and the new SDC: signoff --only sdc,timing -j 4 FAIL on electrical only (u_engine1 scan_out[2] net 375.5 ps at output617/A and 23.78 fF at SS; the views now carry the engine outputs drive and max_capacitance), sdc 30 of 30 with timing.depth_derates, slack 54 of 54; scripts/check_pair.tcl with both views: setup +70.5 ps at SS, hold +2.4 ps at FF, PASS in all six sessions; CI ci-engine and ci-top at 4 threads 19.5 min, green after the toml change"
 hold-census-1,2026-12-23,a78fde8,both,probe,,,,,,,,"scripts/hold_census.tcl and scripts/clock_census.tcl on make-signoff-6's builds (eq_engine-route-10, leshan_eq-route-9), nothing rebuilt: engine 2,694 hold buffers (2,197 on scan links between clock branches, 390 on inputs), top 3,334 and 57 ECO delay cells (1,522 on ADC inputs, 1,185 between u_adapt's gated branches, 317 on engine outputs); top register skew 124.1 ps at SS without derates; root chain of twelve BUFx12 281.9 ps at SS, made by the tree builder; 3_place.odb stops the census (exit 1)"
+leshan_eq-cts-6,2026-12-23,5692d4b+,leshan_eq,grt,0.1732,0,0.0060,0,,,12508,"do-cts and do-5_1_grt (NUM_CORES=4) on make-signoff-6's placed top with the delivered engine views: engine insertion read through OpenSTA (stops with FLW-0967 on views without arcs), gates off the engines' tree, root 10 BUFx12 (236 ps) for 12 (296 ps); 1843 hold buffers at CTS and 232 at GRT; top skew 50.5 ps SS at CTS, 59.3 ps at GRT (no derates); slacks are GRT's, hold at FF before the ECO; record runs/leshan_eq-cts-6.rst"
+leshan_eq-cts-7,2026-12-23,5692d4b+,leshan_eq,grt,,,,0,,,12508,"as leshan_eq-cts-6 with the gates' buffers counted after the move: 2286 hold buffers at CTS and 232 at GRT; the gates on upper tree levels slowed the ADC input registers' subtree; ungated registers 64.7 ps apart at GRT (SS); not kept; record runs/leshan_eq-cts-7.rst"
+leshan_eq-cts-8,2026-12-23,5692d4b+,leshan_eq,cts,0.1583,0,0.0058,,,,12508,"leaves of the ADC input registers moved earlier: 971 other registers moved with them, input registers 27 ps late, 3571 hold buffers at CTS, skew 113.2 ps; rejected, not taken to GRT; record runs/leshan_eq-cts-8.rst"
+leshan_eq-cts-9,2026-12-23,5692d4b+,leshan_eq,cts,0.1763,0,0.0054,,,,12508,"leshan_eq-cts-6 with each field_sum gate's single buffer ahead of its leaves taken out: the ICGx1 slowed to about 110 ps, taps on the first and second levels, 2335 hold buffers at CTS, skew 75.7 ps; rejected; record runs/leshan_eq-cts-9.rst"
