@@ -55,7 +55,7 @@ $(ENGINE_STAMPS)/floorplan: FORCE
 $(ENGINE_STAMPS)/place: FORCE
 	$(call stamp,flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl)
 $(ENGINE_STAMPS)/cts: FORCE
-	$(call stamp,flow/eq_engine/backend.mk flow/eq_engine/before_cts.tcl flow/eq_engine/after_cts.tcl)
+	$(call stamp,flow/eq_engine/backend.mk flow/eq_engine/before_cts.tcl flow/eq_engine/after_cts.tcl flow/scripts/scan_leaf_order.tcl)
 $(ENGINE_STAMPS)/route: FORCE
 	$(call stamp,flow/eq_engine/fastroute.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_size.tcl)
 $(ENGINE_STAMPS)/views: FORCE

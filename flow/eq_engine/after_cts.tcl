@@ -178,6 +178,9 @@ dict for {gate times} $gated {
 global_connect
 utl::info FLW 934 [format "free tree at %.1f ps (fast), %d buffers after %d clock gates" $free_mean $added [dict size $gated]]
 
+# scan chains by leaf of the tree
+source $::env(FLOW_SCRIPTS)/scan_leaf_order.tcl
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)

@@ -1,7 +1,10 @@
 # clock tree
-# Hold inside the engine read 4 to 6 ps worse in flat timing than alone, so
-# the engine keeps 6 ps and not the 15 ps of common.mk.
-export HOLD_SLACK_MARGIN = 6
+# The repairs keep 10 ps of hold. At 6 ps, routing and extraction took up to
+# 7 ps of it (-1.2 ps before the ECO in eq_engine-route-5) and sign-off read
+# +0.63 ps (eq_engine-signoff-11), short of the 3 ps that it must keep. The
+# 15 ps of common.mk asked for 6,338 hold buffers while the scan chains still
+# ran across the tree's leaves.
+export HOLD_SLACK_MARGIN = 10
 export ENGINE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(ENGINE_CLOCK_BUFFER)
 export PRE_CTS_TCL = $(ENGINE_DIR)/before_cts.tcl
