@@ -166,3 +166,6 @@ leshan_eq-cts-6,2026-12-23,5692d4b+,leshan_eq,grt,0.1732,0,0.0060,0,,,12508,"do-
 leshan_eq-cts-7,2026-12-23,5692d4b+,leshan_eq,grt,,,,0,,,12508,"as leshan_eq-cts-6 with the gates' buffers counted after the move: 2286 hold buffers at CTS and 232 at GRT; the gates on upper tree levels slowed the ADC input registers' subtree; ungated registers 64.7 ps apart at GRT (SS); not kept; record runs/leshan_eq-cts-7.rst"
 leshan_eq-cts-8,2026-12-23,5692d4b+,leshan_eq,cts,0.1583,0,0.0058,,,,12508,"leaves of the ADC input registers moved earlier: 971 other registers moved with them, input registers 27 ps late, 3571 hold buffers at CTS, skew 113.2 ps; rejected, not taken to GRT; record runs/leshan_eq-cts-8.rst"
 leshan_eq-cts-9,2026-12-23,5692d4b+,leshan_eq,cts,0.1763,0,0.0054,,,,12508,"leshan_eq-cts-6 with each field_sum gate's single buffer ahead of its leaves taken out: the ICGx1 slowed to about 110 ps, taps on the first and second levels, 2335 hold buffers at CTS, skew 75.7 ps; rejected; record runs/leshan_eq-cts-9.rst"
+eq_engine-cts-2,2026-12-23,none,eq_engine,5_1_grt,0.01268,0,0.00496,0,,,33924,"release 1.1's placement, chains stitched again by leaf after the tree (leaves by mean old position): hold buffers 653 at CTS plus 61 at GRT (2694 in release 1.1), scan links 185; links 50% longer; slack from a session that routes 5_1_grt.odb again (flow FLW-0009 +30.3 ps); no detailed route"
+eq_engine-cts-3,2026-12-23,none,eq_engine,5_1_grt,0.01095,0,0.00504,0,,,34157,"as cts-2 with each leaf laid by distance: hold buffers 904 plus 72 (976), scan links 428; chains 12.7 mm against 19.8 mm; slack from a re-routing session (flow FLW-0009 +30.5 ps); no detailed route"
+eq_engine-cts-4,2026-12-23,none,eq_engine,5_1_grt,,,,0,,,,"as cts-3 with HOLD_SLACK_MARGIN 10 (was 6): hold buffers 1413 at CTS plus 60 at GRT (1473, 54.7% of 2694); flow FLW-0933 fast hold +9.2 ps, slow setup +34.0 ps at CTS; FLW-0009 +30.3 ps at GRT; re-routing session stopped unfinished; no detailed route"
