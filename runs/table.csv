@@ -160,3 +160,4 @@ handoff-1,2026-12-23,3362af1,both,handoff,,,,,,,,"make -j9 handoff on make-signo
 view-check-1,2026-12-23,3362af1,both,handoff,,,,,,,,"runs/view-check-1.sh: the view check on views made as release 1.0 made them, on make-signoff-6's builds: FAIL at both levels (434 and 291 failures); top late clock-to-output up to 105.9 ps optimistic at SS, clk clock tree minimum above maximum; engine flow views up to 51.9 ps; VDD and VSS signal pins"
 ci-rehearsal-11,2026-12-23,2a17f7c,both,ci,,,,,,,,"'.ci/run' in a clean clone with an empty HOME, beside leshan_eq-release-2 (-j 4): exit 0 in 20.9 min (02:56 to 03:17 UTC); the view check's self-test PASS (nine bad inputs caught); lock, design, bench, coverage, mutants PASS at both levels; floorplan and early sign-offs PARTIAL (5 passed each)"
 leshan_eq-release-2,2026-12-23,4fde860,leshan_eq,signoff,0.070543,0,0.002366,,0,2960.1,19963,"signoff run --release -j 4 --out build/signoff/release.leshan_eq on leshan_eq-route-9 in make-signoff-6's clone at 4fde860, 02:41 to 03:59: SIGNOFF PASS (31 passed; not applicable: frozen, antenna, rebuilt); record 16 of 16; DRC 4452 s"
+boundary-1,2026-12-23,5692d4b,leshan_eq,checks,,,,,,,,"make -j3 check-boundary NUM_CORES=1 on make-signoff-6's signoff folders with handoff-1's engine pair and derate 1.0 (scripts uncommitted), 23.6 min: FAIL, 28 of 2,464 register rows over 2 ps (top less flat -2.54 to +2.73 ps; at FF hold at most +1.22 ps), port rows -5.77 to +7.53 ps with flat referred to the top's mean; flow views with the 0.89 early derate: 2,298 rows over, setup up to +68.4 ps; late view for both: 341 over, hold up to +59.7 ps; a missing table fails; shift leaves 2,935 engine and 520 top register clock pins without a rising edge (ICG SE held at 1)"

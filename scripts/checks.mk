@@ -7,7 +7,8 @@ FLAT_TOP ?= build/checks/so-top
 FLAT_MODES = func shift bist
 FLAT_CORNERS = SS FF
 
-.PHONY: check-fourstate check-scan check-targets check-flat check-flat-parasitics power-activity checks signoff
+.PHONY: check-fourstate check-scan check-targets check-flat check-flat-parasitics check-boundary boundary-tables \
+	power-activity checks signoff
 
 check-fourstate:
 	scripts/check_fourstate.sh
@@ -50,12 +51,48 @@ check-flat:
 	exit $$status
 check-flat: | build/checks
 
+# The top's own analysis, with the engine's early and late views, against flat timing, through
+# every engine pin: one session a view, mode and corner (make -j3 runs three side by side).
+BOUNDARY_WORK ?= build/checks/boundary
+BOUNDARY_VIEWS ?= build/handoff/eq_engine
+BOUNDARY_TABLES = $(foreach view,top flat,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+    $(BOUNDARY_WORK)/$(view)_$(mode)_$(corner).tsv)))
+boundary_mode = $(word 2,$(subst _, ,$(1)))
+boundary_corner = $(word 3,$(subst _, ,$(1)))
+boundary_role = $(if $(filter SS,$(call boundary_corner,$(1))),slow,fast)
+boundary_session = BOUNDARY_VIEW=$(word 1,$(subst _, ,$(1))) BOUNDARY_MODE=$(call boundary_mode,$(1)) \
+    BOUNDARY_CORNER=$(call boundary_corner,$(1)) BOUNDARY_TOP=$(FLAT_TOP) BOUNDARY_ENGINE=$(FLAT_ENGINE) \
+    BOUNDARY_EARLY=$(BOUNDARY_VIEWS)/eq_engine_$(call boundary_role,$(1))_min.lib \
+    BOUNDARY_LATE=$(BOUNDARY_VIEWS)/eq_engine_$(call boundary_role,$(1))_max.lib BOUNDARY_OUTPUT=$(2)
+
+check-boundary:
+	@mkdir -p $(BOUNDARY_WORK); status=0; \
+	$(MAKE) --no-print-directory -k boundary-tables || status=1; \
+	python3 scripts/check_boundary.py $(BOUNDARY_WORK) $(BOUNDARY_WORK) >$(BOUNDARY_WORK)/compare.txt || status=1; \
+	grep -h '^boundary' $(BOUNDARY_WORK)/compare.txt; \
+	exit $$status
+
+boundary-tables: $(BOUNDARY_TABLES)
+
+$(BOUNDARY_WORK)/top_%.tsv: FORCE $(foreach role,slow fast,$(BOUNDARY_VIEWS)/eq_engine_$(role)_min.lib \
+		$(BOUNDARY_VIEWS)/eq_engine_$(role)_max.lib)
+	@mkdir -p $(@D); rm -f $@
+	@env $(call boundary_session,top_$*,$@) openroad -no_init -exit -threads $(NUM_CORES) \
+	    scripts/check_boundary.tcl >$(@:.tsv=.log) 2>&1 || { grep -h '^boundary' $(@:.tsv=.log) || \
+	    echo "boundary: top $* failed, see $(@:.tsv=.log)"; exit 1; }
+
+$(BOUNDARY_WORK)/flat_%.tsv: FORCE
+	@mkdir -p $(@D); rm -f $@
+	@env $(call boundary_session,flat_$*,$@) sta -no_init -exit -threads $(NUM_CORES) \
+	    scripts/check_boundary.tcl >$(@:.tsv=.log) 2>&1 || { grep -h '^boundary' $(@:.tsv=.log) || \
+	    echo "boundary: flat $* failed, see $(@:.tsv=.log)"; exit 1; }
+
 build/checks:
 	mkdir -p $@
 
 checks:
 	@status=0; \
-	for check in check-fourstate check-scan power-activity check-targets check-flat; do \
+	for check in check-fourstate check-scan power-activity check-targets check-flat check-boundary; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
