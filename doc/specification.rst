@@ -412,18 +412,26 @@ FF (leshan_eq-cts-6). P is set by the engines' branch as the tree builder lays i
 the pins arrive between 192 and 296 ps, and u_engine7, which alone sits behind an extra leaf buffer, is the
 latest. The other engines get up to three buffers ahead of their pin buffers to meet the top's registers, and
 the chain is sized to their mean. A branch that reached every pin at the earliest engine's arrival would remove
-about four buffers of root delay. The clock tree's delay buffers (chain and pin buffers, 26 cells) draw
-0.15 mW at SS in the flow's estimate with the clock's own activity.
+three to four buffers of root delay, and each buffer removed takes about 80 hold buffers off the samples
+(leshan_eq-cts-11). No buffer of the tree builder's branch lies within 100 um of u_engine7's pin buffer early
+enough for that, so such a branch needs buffers of its own, balanced on global-route parasitics
+(leshan_eq-grt-5). The clock tree's delay buffers (chain and pin buffers, 26 cells) draw 0.15 mW at SS in the
+flow's estimate with the clock's own activity.
 
 Each clock gate is fed from the register branch's buffer within 60 um whose arrival, plus the gate's own delay
 to its registers, comes nearest the ungated registers, with whole buffers ahead of the gate for the rest. A gate
 must not hang on the upper levels of the register branch, whose wires it would slow for half the tree.
 
 The top's registers must lie within 50 ps of each other at SS without derates. That spread sets the hold
-margin of the scan links. The samples' minimum input delay of 0 counts from the register nearest the mean, and
-OpenSTA credits no shared clock path between that reference and a capture register, so every input bit also
-carries the 5% derates of the whole latency (about 32 ps at FF). Each 10 ps of FF latency removed from the tree
-saves 1 ps of hold on each sample bit.
+margin of the scan links that join two leaves. The chains are stitched by location before the tree exists, so
+after the tree each chain is laid again leaf by leaf (flow/scripts/scan_leaf_order.tcl). It keeps its flops and
+its first and last flop, and steps to the nearest flop left on the same leaf before it moves on to the nearest
+other leaf. The top's five chains then cross between leaves 402 times instead of 2,324 (leshan_eq-cts-10).
+
+The samples' minimum input delay of 0 counts from the register nearest the mean, and OpenSTA credits no shared
+clock path between that reference and a capture register, so every input bit also carries the 5% derates of the
+whole latency (about 32 ps at FF). Each 10 ps of FF latency removed from the tree saves 1 ps of hold on each
+sample bit.
 
 The tree builder cannot place these branches as planned, so flow/leshan_eq/after_cts.tcl rebuilds them after
 it:
@@ -439,11 +447,26 @@ it:
   (319.8 ps), which is about two buffers too long.
 - It moves every clock gate to its tap and gives any engine still early by more than half a buffer up to three
   buffers ahead of its pin buffer.
+- It lays the top's scan chains again by leaf (SCAN_CHAINS names them), before the constraints are read again
+  for the repairs.
 
-In leshan_eq-cts-6 the top's registers spread 50.5 ps at SS (31.8 ps at FF) at the clock tree, against 121 ps
-in release 1.1, and 59.3 ps at global route. The ungated registers alone spread 55.4 ps on global-route
-parasitics against 22 ps at the clock tree, because the tree is balanced on placement parasitics with the M5
-clock model, so the 50 ps target is not met at global route.
+The top's registers spread 50.5 ps at SS (31.8 ps at FF) at the clock tree, against 121 ps in release 1.1, and
+60.5 ps (38.9 ps) at global route (leshan_eq-cts-10), so the 50 ps target is met at the clock tree only. Once
+routed, each stage of the register branch becomes 2 to 13 ps slower, unevenly, and some leaves lose up to 28 ps
+more than others, the most below ``clkbuf_3_3_0_clk_regs``, which also feeds four clock gates. The
+clock nets lie mostly on M4 at global route, but a wire model on M4, or one scaled to fit, leaves the same
+scatter, so the spread comes from particular nets and not from the model's layer. Closing it needs the balance
+read on global-route parasitics.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The repairs keep 6 ps of hold margin at the top and the ECO after routing aims at 4 ps (``HOLD_SLACK_MARGIN`` and
+``ECO_HOLD_MARGIN_PS`` in config.mk). Sign-off must read at least 3 ps at FF, and in release 1.1 it read 0.64 ps
+less than the ECO had met before its new wires had parasitics. A larger margin at the repairs would add buffers on
+every sample bit, whose worst hold slack sits at the margin itself. With the tree above, the clock tree and global
+route insert 1,605 hold buffers (leshan_eq-cts-10), against at most 1,650. The samples take 1,424 of them, for the
+derates on the latency described above, the scan links 112 and the engines' inputs 50.
 
 Floorplan and power
 -------------------

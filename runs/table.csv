@@ -169,3 +169,5 @@ leshan_eq-cts-9,2026-12-23,5692d4b+,leshan_eq,cts,0.1763,0,0.0054,,,,12508,"lesh
 eq_engine-cts-2,2026-12-23,none,eq_engine,5_1_grt,0.01268,0,0.00496,0,,,33924,"release 1.1's placement, chains stitched again by leaf after the tree (leaves by mean old position): hold buffers 653 at CTS plus 61 at GRT (2694 in release 1.1), scan links 185; links 50% longer; slack from a session that routes 5_1_grt.odb again (flow FLW-0009 +30.3 ps); no detailed route"
 eq_engine-cts-3,2026-12-23,none,eq_engine,5_1_grt,0.01095,0,0.00504,0,,,34157,"as cts-2 with each leaf laid by distance: hold buffers 904 plus 72 (976), scan links 428; chains 12.7 mm against 19.8 mm; slack from a re-routing session (flow FLW-0009 +30.5 ps); no detailed route"
 eq_engine-cts-4,2026-12-23,none,eq_engine,5_1_grt,,,,0,,,,"as cts-3 with HOLD_SLACK_MARGIN 10 (was 6): hold buffers 1413 at CTS plus 60 at GRT (1473, 54.7% of 2694); flow FLW-0933 fast hold +9.2 ps, slow setup +34.0 ps at CTS; FLW-0009 +30.3 ps at GRT; re-routing session stopped unfinished; no detailed route"
+leshan_eq-cts-10,2026-12-23,79286d0+,leshan_eq,grt,0.1681,0,0.0060,0,,,12508,"leshan_eq-cts-6 with the top's chains laid by leaf after the tree (flow/scripts/scan_leaf_order.tcl; links across leaves 2324 to 402, ends and flops kept): hold buffers 1482 at CTS and 123 at GRT (1605; ADC inputs 1424, scan links 112); top skew without derates 50.5 ps SS at CTS and 60.5 ps at GRT (target 50 missed at GRT); root 10 BUFx12; kept; record runs/leshan_eq-cts-10.rst"
+leshan_eq-cts-11,2026-12-23,79286d0+,leshan_eq,cts,0.2035,0,0.0061,,,,12508,"leshan_eq-cts-10 with the engines' pin buffers moved to branch buffers within 100 um and the branch's dummy loads removed: root 9 BUFx12, ADC input buffers 1277, but the pads were sized on readings too early for the moved engines, which ended 7 to 77 ps after the top; 1617 hold buffers at CTS (broadcast inputs 209) and 463 at GRT; rejected; record runs/leshan_eq-cts-11.rst"

@@ -420,6 +420,9 @@ foreach inst $engines pin $engine_pins {
 global_connect
 utl::info FLW 965 "$added delay buffers ahead of the engines' pin buffers"
 
+# scan chains by leaf, on the final tree
+source $::env(FLOW_SCRIPTS)/scan_leaf_order.tcl
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 source $::env(TOP_SDC)

@@ -71,7 +71,10 @@ export HOLD_SLACK_MARGIN = 6
 # inputs at +0.1 ps, and sign-off read -1.0 ps (make-signoff-1). On that database
 # the swaps ran out at +0.5 ps, and sign-off read -0.55 ps (leshan_eq-eco-3): the
 # margin narrows the miss, and a delay cell with new wires is needed to close it.
-export ECO_HOLD_MARGIN_PS = 3
+# With delay cells the ECO met 3.01 ps before its new nets had parasitics, and
+# sign-off read +2.37 ps (make-signoff-6). Sign-off must read 3 ps, so the ECO
+# aims at 4 ps to cover the 0.64 ps that the new wires and extraction took.
+export ECO_HOLD_MARGIN_PS = 4
 # An endpoint that the swaps leave under that margin gets a delay cell in front
 # of its pin, routed again with the slew ECO's nets (flow/scripts/eco_size.tcl).
 # The platform bars the HB delay cells (*xp*), so the cell is the smallest

@@ -35,7 +35,7 @@ $(TOP_STAMPS)/floorplan: FORCE
 $(TOP_STAMPS)/place: FORCE $(TOP_ENGINE_VIEWS) $(TOP_ENGINE_CHECK)
 	$(call stamp,flow/scripts/scan_stitch.tcl $(TOP_ENGINE_VIEWS))
 $(TOP_STAMPS)/cts: FORCE
-	$(call stamp,flow/leshan_eq/before_cts.tcl flow/leshan_eq/after_cts.tcl)
+	$(call stamp,flow/leshan_eq/before_cts.tcl flow/leshan_eq/after_cts.tcl flow/scripts/scan_leaf_order.tcl)
 $(TOP_STAMPS)/finish: FORCE
 	$(call stamp,flow/leshan_eq/final_rc.tcl flow/scripts/def_ends.py)
 
