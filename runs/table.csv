@@ -170,3 +170,5 @@ eq_engine-cts-2,2026-12-23,none,eq_engine,5_1_grt,0.01268,0,0.00496,0,,,33924,"r
 eq_engine-cts-3,2026-12-23,none,eq_engine,5_1_grt,0.01095,0,0.00504,0,,,34157,"as cts-2 with each leaf laid by distance: hold buffers 904 plus 72 (976), scan links 428; chains 12.7 mm against 19.8 mm; slack from a re-routing session (flow FLW-0009 +30.5 ps); no detailed route"
 eq_engine-cts-4,2026-12-23,none,eq_engine,5_1_grt,,,,0,,,,"as cts-3 with HOLD_SLACK_MARGIN 10 (was 6): hold buffers 1413 at CTS plus 60 at GRT (1473, 54.7% of 2694); flow FLW-0933 fast hold +9.2 ps, slow setup +34.0 ps at CTS; FLW-0009 +30.3 ps at GRT; re-routing session stopped unfinished; no detailed route"
 boundary-1,2026-12-23,5692d4b,leshan_eq,checks,,,,,,,,"make -j3 check-boundary NUM_CORES=1 on make-signoff-6's signoff folders with handoff-1's engine pair and derate 1.0 (scripts uncommitted), 23.6 min: FAIL, 28 of 2,464 register rows over 2 ps (top less flat -2.54 to +2.73 ps; at FF hold at most +1.22 ps), port rows -5.77 to +7.53 ps with flat referred to the top's mean; flow views with the 0.89 early derate: 2,298 rows over, setup up to +68.4 ps; late view for both: 341 over, hold up to +59.7 ps; a missing table fails; shift leaves 2,935 engine and 520 top register clock pins without a rising edge (ICG SE held at 1)"
+leshan_eq-cts-10,2026-12-23,79286d0+,leshan_eq,grt,0.1681,0,0.0060,0,,,12508,"leshan_eq-cts-6 with the top's chains laid by leaf after the tree (flow/scripts/scan_leaf_order.tcl; links across leaves 2324 to 402, ends and flops kept): hold buffers 1482 at CTS and 123 at GRT (1605; ADC inputs 1424, scan links 112); top skew without derates 50.5 ps SS at CTS and 60.5 ps at GRT (target 50 missed at GRT); root 10 BUFx12; kept; record runs/leshan_eq-cts-10.rst"
+leshan_eq-cts-11,2026-12-23,79286d0+,leshan_eq,cts,0.2035,0,0.0061,,,,12508,"leshan_eq-cts-10 with the engines' pin buffers moved to branch buffers within 100 um and the branch's dummy loads removed: root 9 BUFx12, ADC input buffers 1277, but the pads were sized on readings too early for the moved engines, which ended 7 to 77 ps after the top; 1617 hold buffers at CTS (broadcast inputs 209) and 463 at GRT; rejected; record runs/leshan_eq-cts-11.rst"
