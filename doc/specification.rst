@@ -406,13 +406,16 @@ cancel: 266 ps at SS for a pin slew of about 15 ps, within 6 ps of the engine's 
     D = P + I - T
 
 where P is the mean arrival at the engines' pins, I the engine's insertion middle and T the register branch's
-own latency without the chain. At SS on placement parasitics P is about 290 ps, I 266 ps and T about 300 ps,
-which gives 10 buffers of 23.6 ps: 264 ps from the port to the register branch's root buffer at SS and 153 ps at
-FF (leshan_eq-cts-6). P is set by the engines' branch as the tree builder lays it out. Without delay buffers
+own latency without the chain, all at SS on placement parasitics. The chain is sized before any engine has pad
+buffers: P is about 245 ps, I 266 ps and T about 286 ps, which gives 225 ps, or 9.5 buffers of 23.6 ps, rounded
+to 10 (leshan_eq-cts-10). P is set by the engines' branch as the tree builder lays it out. Without delay buffers
 the pins arrive between 192 and 296 ps, and u_engine7, which alone sits behind an extra leaf buffer, is the
-latest. The other engines get up to three buffers ahead of their pin buffers to meet the top's registers, and
-the chain is sized to their mean. A branch that reached every pin at the earliest engine's arrival would remove
-three to four buffers of root delay, and each buffer removed takes about 80 hold buffers off the samples
+latest. The other engines get up to three buffers ahead of their pin buffers to meet the top's registers, which
+raises the engines' mean by about half a buffer after the chain is fixed. Sizing the chain and the pads in turn
+until neither changes has no fixed point below u_engine7, since a pad can only delay an engine: it ends one
+buffer later, at 11 buffers, and costs 91 hold buffers on the samples for 2 fewer at the engines' inputs
+(leshan_eq-cts-12), so the chain is sized once. A branch that reached every pin at the earliest engine's arrival
+would remove three to four buffers of root delay, and each buffer removed takes about 80 hold buffers off the samples
 (leshan_eq-cts-11). No buffer of the tree builder's branch lies within 100 um of u_engine7's pin buffer early
 enough for that, so such a branch needs buffers of its own, balanced on global-route parasitics
 (leshan_eq-grt-5). The clock tree's delay buffers (chain and pin buffers, 26 cells) draw 0.15 mW at SS in the

@@ -172,3 +172,4 @@ eq_engine-cts-4,2026-12-23,none,eq_engine,5_1_grt,,,,0,,,,"as cts-3 with HOLD_SL
 boundary-1,2026-12-23,5692d4b,leshan_eq,checks,,,,,,,,"make -j3 check-boundary NUM_CORES=1 on make-signoff-6's signoff folders with handoff-1's engine pair and derate 1.0 (scripts uncommitted), 23.6 min: FAIL, 28 of 2,464 register rows over 2 ps (top less flat -2.54 to +2.73 ps; at FF hold at most +1.22 ps), port rows -5.77 to +7.53 ps with flat referred to the top's mean; flow views with the 0.89 early derate: 2,298 rows over, setup up to +68.4 ps; late view for both: 341 over, hold up to +59.7 ps; a missing table fails; shift leaves 2,935 engine and 520 top register clock pins without a rising edge (ICG SE held at 1)"
 leshan_eq-cts-10,2026-12-23,79286d0+,leshan_eq,grt,0.1681,0,0.0060,0,,,12508,"leshan_eq-cts-6 with the top's chains laid by leaf after the tree (flow/scripts/scan_leaf_order.tcl; links across leaves 2324 to 402, ends and flops kept): hold buffers 1482 at CTS and 123 at GRT (1605; ADC inputs 1424, scan links 112); top skew without derates 50.5 ps SS at CTS and 60.5 ps at GRT (target 50 missed at GRT); root 10 BUFx12; kept; record runs/leshan_eq-cts-10.rst"
 leshan_eq-cts-11,2026-12-23,79286d0+,leshan_eq,cts,0.2035,0,0.0061,,,,12508,"leshan_eq-cts-10 with the engines' pin buffers moved to branch buffers within 100 um and the branch's dummy loads removed: root 9 BUFx12, ADC input buffers 1277, but the pads were sized on readings too early for the moved engines, which ended 7 to 77 ps after the top; 1617 hold buffers at CTS (broadcast inputs 209) and 463 at GRT; rejected; record runs/leshan_eq-cts-11.rst"
+leshan_eq-cts-12,2026-12-23,c1a672f+,leshan_eq,grt,0.1650,0,0.0060,0,,,12508,"leshan_eq-cts-10 with the root chain and the engine pads sized in turn until neither changes (before and after the gate moves), pads without a cap, D P I T printed (runs/leshan_eq-cts-12.patch): converges one buffer later than cts-10 at 11 BUFx12 (261.6 ps SS) since no fixed point lies below u_engine7; engines -12.6 to +7.5 ps against the top at SS at CTS (cts-10 +3.5 to +24.5); hold buffers 1572 at CTS and 128 at GRT (1700; ADC inputs 1450 at CTS); skew 50.5 / 31.8 ps SS / FF at CTS; rejected; record runs/leshan_eq-cts-12.rst"
