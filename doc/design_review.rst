@@ -128,3 +128,143 @@ the global router uses across the spine. Counted over M2, M4 and M6 (run spine-c
 1,732 routed wires against 2,501. The netlist had also merged the two halves' trunk stages, so each merged stage
 served two engine pairs; with the stages kept apart in synthesis, the routed top of leshan_eq-route-3 crosses its
 worst cut with 1,415 wires against 2,563. The spine fits, though the count stays twice the 700 of the fix.
+
+Review of the release 1.2 clock plan
+------------------------------------
+
+The changes of release 1.2 (the Clock tree section of the specification, the engine's timing views as an early
+and late pair, the engine's scan chains laid by leaf and its 10 ps hold margin) were reviewed against the
+requirements and the changed plan alone, by working cases through them at SS and FF in each mode. CR-1 to CR-5
+came from a reading of the plan before the work, CR-6 to CR-16 from the review of the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - The top's balance step matched only the scalar ``clock_tree_path`` arcs of the flow's engine view. The
+       delivered views hold ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, so the step read an
+       insertion of 0, gave every engine pin three delay buffers and clocked each engine about 74 ps late at SS
+       without a message.
+     - high
+     - The step reads each engine's insertion through the timing engine and stops when a pin has no clock tree
+       arc. It balances to the engines' mean register arrival (Clock tree).
+     - leshan_eq-cts-noarcs (views without the arcs stop the step with FLW-0967); the insertion lines of the
+       top's clock tree log
+   * - CR-2
+     - Removing only the 0.89 early derate would derate the delivered views twice: the top's 0.95 and 1.05 reach
+       the engine's arcs, which already carry the engine's own derates. ``u_engine0`` ``acc_rd_data[15]`` would
+       leave 10 ps early at FF, and every late output at SS more than 11 ps late.
+     - high
+     - The top's SDC sets 1.0 early and late on the engine's cell after its global derates, in the flow, in
+       sign-off and in the view sessions.
+     - views-1 (the pair reads ``acc_rd_data[15]`` at 200.3 ps against 199.2 ps flat); the comparison of the
+       top's analysis with flat timing (check-boundary)
+   * - CR-3
+     - The engine's inputs keep a minimum input delay of 20 ps. The top's early-derated launch on
+       leshan_eq-route-7 supported about -4 ps on ``u_engine6`` ``bcast_data[202]``, so a larger figure would only
+       move buffers from the engine into the top.
+     - high
+     - The 20 ps stays. Buffers on nets that cross the boundary are counted at both levels side by side.
+     - flat timing in all six sessions; the boundary table of hold-census-1 and of the release record
+   * - CR-4
+     - Port budgets count from the mean clock arrival, which is the top's own registers' in the top's analysis
+       and every register's in flat timing (50 ps apart at SS in check-flat-4). The engine scan chains run from
+       the top's ports through the engines, so the two analyses differ by that gap in shift mode.
+     - high
+     - The 2 ps agreement applies to register-to-register paths through engine pins. Port paths are listed with
+       the gap beside them.
+     - the comparison of the top's analysis with flat timing (check-boundary)
+   * - CR-5
+     - The plan said the engine kept a flow hold margin of 15 ps, but flow/eq_engine/backend.mk set 6 ps over
+       flow/common.mk's 15 ps, so the engine's buffer count and its +0.63 ps at sign-off came from 6 ps.
+     - low
+     - The engine's margin is now 10 ps with its reason written beside it, and the count is judged by group.
+     - hold-census-1, eq_engine-cts-4
+   * - CR-6
+     - The top's registers spread 50.5 ps at SS at the clock tree and 59.3 ps at global route, since the tree is
+       balanced on placement parasitics with an M5 wire model while the spine's clock wires run on the
+       horizontal layers. At FF the change is about 21 ps, more than the top's 6 ps hold margin.
+     - high
+     - The spread is judged at global route and after extraction as well as at the clock tree. It stays open:
+       60.5 ps at global route in leshan_eq-cts-10, whose stages slow unevenly once routed; a balance on
+       global-route parasitics has not been built. The top keeps its 6 ps flow margin, since the ADC inputs' hold
+       sits at that margin and a wider one adds buffers on every sample bit.
+     - the spread of the top's registers at SS and FF without derates at each stage (leshan_eq-cts-6, -10, -12,
+       and the release record)
+   * - CR-7
+     - The root chain is sized before the engines' pad buffers and the gate taps are placed, and those raise the
+       engines' pin arrival afterwards, so the top's registers can end about one buffer early. The log's D, P, I
+       and T did not agree with the chain it built.
+     - medium
+     - Sizing the chain and the pad buffers in turn was tried (leshan_eq-cts-12) and rejected: pads can only delay
+       an engine, and u_engine7 is already the latest, so each round lifts the engines' mean and the chain gains a
+       buffer (11 against 10, 91 more buffers on the ADC inputs). The step sizes the chain once, and the plan's
+       figures for D, P, I and T agree with that sizing. Meeting both needs an engines' branch that reaches
+       u_engine7 earlier.
+     - leshan_eq-cts-10 and -12 (FLW-0969, FLW-0964, FLW-0961)
+   * - CR-8
+     - An engine whose pin arrives 98 ps before the mean needs four pad buffers, and the step allowed three, so
+       its registers would lead the top's by 27 ps at SS.
+     - medium
+     - Pads without a cap were tried together with CR-7 in leshan_eq-cts-12 and rejected with it. The cap of three
+       stays, and the early engines' offsets are listed in the release record.
+     - per-engine offsets in the clock tree log (FLW-0964, FLW-0961)
+   * - CR-9
+     - OpenSTA reads a macro's clock tree arcs from the view linked first at every corner, so the balance sees
+       SS insertion only and the offset at FF is not measured by the step.
+     - medium
+     - The balance is made at SS, where the step reads the views' arcs. The offset at FF is not measured by the
+       step. It is to be measured in a session with the fast pair alone, on the routed top.
+     - the release record's insertion table at SS and FF (not yet run)
+   * - CR-10
+     - Sign-off reads one engine view a corner, the late one at SS and the early one at FF, so hold at SS and
+       setup at FF on engine outputs are judged with the other analysis's clock-to-output.
+     - medium
+     - The project's check times the top with both views together at SS and FF in every mode (check-pair), and the
+       README names the two checks that sign-off does not judge with the right view.
+     - check-pair in all six sessions
+   * - CR-11
+     - The top's and the engines' branches part at the clk port, so the derates of both whole paths and half the
+       top's spread fall on every top-to-engine hold check at FF, beyond the engine's 20 ps minimum input delay.
+     - medium
+     - No change to the 20 ps (CR-3). The top's repairs see the engine pins' hold checks through the views, and
+       the buffers that they add on those nets are counted beside the engine's.
+     - flat timing at FF in all modes; the boundary table of the release record
+   * - CR-12
+     - The SRAM has a typical view only, with 10% derates, which the cells' own SS to FF ratio exceeds, so SRAM
+       paths read optimistic at SS and FF.
+     - medium
+     - No change to the model. Every figure that rests on the SRAM's path is marked as an estimate.
+     - the integration notes and the release record
+   * - CR-13
+     - Only the engine's chains were laid by leaf. The top's chains 32 to 35 cross leaves of a tree that spreads
+       59 ps, and a link from the earliest leaf to the latest needs several buffers.
+     - low
+     - The top's chains are laid by leaf with the same step as the engine's (links across leaves from 2,324 to
+       402). Leaves are visited by distance, not by clock arrival.
+     - leshan_eq-cts-10 (top scan-link buffers 109); scan shift simulation through every chain
+   * - CR-14
+     - The mode table gave test_mode = 0 in func and nothing for shift, though test_mode is what forces the
+       clock gates on and holds the SRAM enables low while shifting.
+     - low
+     - The table gives test_mode = 1 in shift, as the constraints set it by case analysis.
+     - scan shift simulation (test_mode held), the shift-mode timing sessions
+   * - CR-15
+     - "Counted at both levels together" could be read as counting a buffer twice.
+     - low
+     - Each buffer is counted once at the level where it is placed, and the buffers on boundary nets are listed
+       per level side by side.
+     - the boundary table of hold-census-1 and the release record
+   * - CR-16
+     - With a valid beat every cycle the power virus drops at least 16% of blocks, so an engine does not start a
+       block on the cycle after it finishes one.
+     - low
+     - The Power virus section no longer says that an engine starts a block on the cycle after it finishes one;
+       it gives the drop rate that the testbench counts.
+     - the bench's ``+test=virus`` run

@@ -354,7 +354,7 @@ depth, so all engines leave reset in one cycle. Each domain can be reset alone:
 mode   what differs
 =====  =====================================================================================
 func   ``scan_en`` = 0, test_mode = 0
-shift  ``scan_en`` = 1, both clocks at 10 ns, resets held inactive
+shift  ``scan_en`` = 1, test_mode = 1, both clocks at 10 ns, resets held inactive
 bist   ``scan_en`` = 0, the BIST select register in ``eq_csr`` held at 1
 =====  =====================================================================================
 
@@ -523,8 +523,8 @@ the IR-drop limit above. Every unit works in it:
 stimulus                          purpose
 ================================  ====================================================================================
 a beat in every cycle             The broadcast, the input buffers and the distributor run at their highest rate.
-                                  About one block in four is dropped, so every engine starts a block on the cycle
-                                  after it finishes one.
+                                  A block is dropped whenever its engine has no free buffer, about one in four,
+                                  and the testbench counts them.
 full-scale samples                Every sample is +31 or -32, in groups of eight of one sign, and every beat is the
                                   complement of the one before, so the bus bits and the FFE operands of consecutive
                                   windows toggle.
