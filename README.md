@@ -17,7 +17,7 @@ engine alone, and doc/leshan_eq_place.png the placed top with its cells coloured
 unit); `make pictures` drew all three from that run. doc/ir/*_signoff-8.png are the per-rail IR maps at the virus
 load of make-signoff-4, whose IR figures make-signoff-6 repeats (check-targets-7).
 
-## Status: release 1.1 is signed off (SIGNOFF PASS at both levels in make-signoff-6 and under `--release`, every project check passing); release 1.0 is superseded and was not signed off
+## Status: release 1.1 is the signed-off release (SIGNOFF PASS at both levels in make-signoff-6 and under `--release`, every project check passing); release 1.2 is in progress and not yet built by `make signoff`; release 1.0 is superseded and was not signed off
 
 Release 1.1 (doc/release_1.1.rst) is built by make-signoff-6 (runs/make-signoff-6.rst): one `make signoff
 NUM_CORES=12` from a clean clone of commit 242a0d1 with an empty build folder, in one piece, 237 minutes (22:47 to 02:44 UTC), exit 0. The
@@ -108,12 +108,48 @@ without derates, which hid 12 ps of hold from the top's analysis), the core chai
 earlier for hold in the flow only (39dfe92), and the ECO's requests at the pins, outside the macros, with a second
 attempt on `ERROR DRT-1231` (009d1a5).
 
+## Release 1.2, in progress
+
+Release 1.2 recovers clock-tree and hold-repair cost on the frozen RTL, and builds and signs off the top against the
+engine's delivered views. The function, the RTL, the testbench and every target stay as in release 1.1. The flow
+at HEAD holds the changes below. Each was judged at the clock tree and global route on release 1.1's placements,
+and none has yet been through a whole `make signoff`, so the table of targets above keeps release 1.1's figures and
+release 1.1 (commit 3362af1) stays the release.
+
+| change | judged by | figure at global route (release 1.1) |
+|---|---|---|
+| The top is built, signed off and handed off against the engine's delivered views, an early and a late view a corner, with derate 1.0 on the engine's arcs in place of the 0.89 early derate; `make` builds the views from the routed engine and holds the top until their view check passes | views-1, boundary-1 | on release 1.1's top the pair and flat timing agree within 2.73 ps on register paths through engine pins (68 ps with the flow views) |
+| The top's balance step reads each engine's insertion through the timing engine, stops when a pin has no clock tree arc, takes the tree builder's delay buffers off the engines' branch, sizes the root chain to the engines' mean register arrival and moves u_adapt's nine clock gates onto taps of the register tree | leshan_eq-cts-6, leshan_eq-cts-noarcs | root delay 10 `BUFx12` (12); top register skew without derates 50.5 ps at SS at the clock tree, 60.5 ps at global route (121 ps) |
+| Scan chains are laid again leaf by leaf after the tree at both levels (flow/scripts/scan_leaf_order.tcl); the engine's repairs keep 10 ps of hold instead of 6, the top's ECO aims at 4 ps instead of 3 | eq_engine-cts-4, leshan_eq-cts-10 | hold buffers: engine 1,413 + 60 (2,558 + 136), top 1,482 + 123 (2,922 + 412) |
+
+hold-census-1 gives release 1.1's hold buffers by cause and its clock trees, the figures that release 1.2 starts
+from. doc/design_review.rst has the review of the changed clock plan (CR-1 to CR-16).
+
+Sign-off reads one Liberty file a corner for the engine, so signoff/leshan_eq.toml names the late view at slow
+and typical, where setup binds, and the early view at fast, where hold binds, and gives the reason for the 1.0
+derate on the engine's arcs (`depth_derates`). Hold at SS and setup at FF on paths from engine outputs are therefore
+judged by sign-off with the other analysis's clock-to-output. `make check-pair` (scripts/check_pair.tcl, part of
+`make checks`) stands in for that part: it times the final top with both views of each corner together at SS and FF
+in every mode, setup and hold, with signoff's parasitics, and fails on a missing or mislabelled view. `make
+check-boundary` compares the top's own analysis with flat timing through every engine pin.
+
+Open for release 1.2, with the best figure so far:
+- Top register skew at SS without derates: 60.5 ps at global route against the 50 ps aim (leshan_eq-cts-10). The
+  tree is balanced on placement parasitics, and its stages slow unevenly once routed; a balance on global-route
+  parasitics has not been built. Three trials of the balance step are recorded (leshan_eq-cts-6 to -12).
+- The pair against flat timing: 28 of 2,464 register rows differ by more than 2 ps on release 1.1's builds, up to
+  2.73 ps, by the lumped pin load of the views against the flat RC net (boundary-1).
+- No routed, extracted or signed-off build of release 1.2's flow yet: hold at FF of at least +3 ps at both levels
+  and in flat timing, setup within 3 ps of release 1.1's, power at the virus load and the DRT-1231 retry are unjudged.
+
 ## Hand-off views
 
 `make -j9 handoff` writes the views of both levels into build/handoff/eq_engine/ and build/handoff/leshan_eq/. It
 reads each level's final database and GDS from the flow's results folders and the parasitics that signoff extracted
-from them (build/signoff/eq_engine and build/signoff/leshan_eq), and stops with a message when an input is missing or
-is not the file that signoff judged (checksums in each folder's inputs.txt). `HANDOFF_ENGINE`, `HANDOFF_TOP`,
+from them (for the engine `signoff run --only parasitics` into build/signoff/eq_engine.parasitics, made before the
+top is built, since the top is built against the engine's views; for the top build/signoff/leshan_eq), and stops
+with a message when an input is missing or is not the file that signoff judged (checksums in each folder's
+inputs.txt). `HANDOFF_ENGINE`, `HANDOFF_TOP`,
 `HANDOFF_ENGINE_SIGNOFF`, `HANDOFF_TOP_SIGNOFF` and `HANDOFF_OUT` point it elsewhere. Nothing of it is committed.
 doc/integration.rst describes the block for chip integration and how to read the views. The views of release 1.1
 come from make-signoff-6's builds and sign-offs (eq_engine-route-10 judged by eq_engine-signoff-11, leshan_eq-route-9
@@ -157,17 +193,18 @@ threads (ci-rehearsal-11).
 | target | what it does |
 |---|---|
 | `make engine-place`, `engine-check` | engine through placement, floorplan and scan check |
-| `make engine-finish`, `engine-abstract` | engine to GDS, with the timing ECO and the slew and hold ECO after routing; LEF and Liberty views at SS, TT and FF, one corner a session |
-| `make top-finish` | top to GDS against the engine's views, with the same ECO |
+| `make engine-finish`, `engine-abstract` | engine to GDS, with the timing ECO and the slew and hold ECO after routing; its abstract (LEF) |
+| `make top-finish` | top to GDS against the engine's delivered views (built first from the routed engine with signoff's extraction, and checked), with the same ECO |
 | `make top-eco` | the top's three ECO stages alone, from its routed database (5_3_fillcell.odb), when only they changed; the slew and hold ECO runs again, up to twice, if the router stops on DRT-1231 |
 | `make top-place`, `top-check` | top through placement, floorplan check with the spine wire count |
-| `make checks` | four-state reset simulation, scan shift simulation, the power virus against the workload (whole block and one engine), flat timing, targets that sign-off does not measure |
+| `make checks` | four-state reset simulation, scan shift simulation, the power virus against the workload (whole block and one engine), flat timing, targets that sign-off does not measure, the top with both engine views of a corner (check-pair), the top's analysis against flat timing through the engine pins (check-boundary) |
 | `make handoff` | the hand-off views of both levels and their check (see above); `-j9` runs the eighteen timing sessions side by side |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the checks |
 
 Stages rerun when the content of their inputs changes (checksums in build/*/stamps), not their dates. Every top
-target depends on the engine's views, so it rebuilds the engine first when the engine's inputs have changed; to
-build the top against views kept elsewhere, give `ENGINE_VIEWS=FOLDER`. Flow stages
+target depends on the engine's delivered views (build/handoff/eq_engine), so it rebuilds the engine and its views
+first when the engine's inputs have changed; to build the top against views kept elsewhere, give
+`ENGINE_VIEWS=FOLDER` (no view check is made then). Flow stages
 write their logs under build/NAME/logs; the run records in runs/ quote what was read.
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys,
