@@ -170,3 +170,4 @@ eq_engine-cts-2,2026-12-23,none,eq_engine,5_1_grt,0.01268,0,0.00496,0,,,33924,"r
 eq_engine-cts-3,2026-12-23,none,eq_engine,5_1_grt,0.01095,0,0.00504,0,,,34157,"as cts-2 with each leaf laid by distance: hold buffers 904 plus 72 (976), scan links 428; chains 12.7 mm against 19.8 mm; slack from a re-routing session (flow FLW-0009 +30.5 ps); no detailed route"
 eq_engine-cts-4,2026-12-23,none,eq_engine,5_1_grt,,,,0,,,,"as cts-3 with HOLD_SLACK_MARGIN 10 (was 6): hold buffers 1413 at CTS plus 60 at GRT (1473, 54.7% of 2694); flow FLW-0933 fast hold +9.2 ps, slow setup +34.0 ps at CTS; FLW-0009 +30.3 ps at GRT; re-routing session stopped unfinished; no detailed route"
 boundary-1,2026-12-23,5692d4b,leshan_eq,checks,,,,,,,,"make -j3 check-boundary NUM_CORES=1 on make-signoff-6's signoff folders with handoff-1's engine pair and derate 1.0 (scripts uncommitted), 23.6 min: FAIL, 28 of 2,464 register rows over 2 ps (top less flat -2.54 to +2.73 ps; at FF hold at most +1.22 ps), port rows -5.77 to +7.53 ps with flat referred to the top's mean; flow views with the 0.89 early derate: 2,298 rows over, setup up to +68.4 ps; late view for both: 341 over, hold up to +59.7 ps; a missing table fails; shift leaves 2,935 engine and 520 top register clock pins without a rising edge (ICG SE held at 1)"
+icg-shift-1,2026-12-23,524c7c4+,both,checks,,,,,,,,"the kit's Liberty read through a mended copy (the clock gates' conditional falling arc) in the project's sessions, on release 1.1's builds: register clock pins without a rising edge in shift 2935 to 0 (engine), 520 to 0 (top); flat shift SS hold +23 to +15 ps, FF +0.61 to +0.63 ps (ADC inputs +0.61 to +3.01 ps), setup unchanged; pair shift FF hold +3.6 to +2.4 ps, SS +22.2 to +18.8 ps; engine shift tables gain acc_rd_data clock-to-output (equal to func), views differ by at most 0.002 ps; the delivered shift SDCs count budgets from another register (engine up to 9.8 ps at SS); check-boundary still FAIL, 30 of 2,496 register rows over 2 ps (28 of 2,464 in boundary-1, acc_rd_data now timed flat in shift); the mend stops on a file whose gates lack the condition; record runs/icg-shift-1.rst"

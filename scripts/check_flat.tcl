@@ -3,14 +3,14 @@
 # FLAT_ENGINE are signoff output folders holding layout/final.v and parasitics/CORNER.spef.
 # FLAT_NO_SPEF=1 times the netlists without parasitics, which is no sign-off figure.
 
+source [file join [file dirname [info script]] handoff_libraries.tcl]
+
 set root [file normalize [file join [file dirname [info script]] ..]]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_dir [expr {[info exists ::env(FLAT_TOP)] ? $::env(FLAT_TOP) : "$root/build/checks/so-top"}]
 set engine_dir [expr {[info exists ::env(FLAT_ENGINE)] ? $::env(FLAT_ENGINE) : "$root/build/checks/so-engine"}]
 set with_spef [expr {!([info exists ::env(FLAT_NO_SPEF)] && $::env(FLAT_NO_SPEF))}]
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set lib_dir $flow_home/platforms/asap7/lib/NLDM
 
 proc fail {message} {
     global mode corner
@@ -30,19 +30,11 @@ foreach file $inputs {
 }
 
 # libraries of the corner, all three Vt flavours
-switch $corner {
-    SS { set tag SS }
-    FF { set tag FF }
-    default { fail "unknown corner $corner" }
+if {![dict exists {SS slow FF fast} $corner]} {
+    fail "unknown corner $corner"
 }
-foreach vt {LVT RVT SLVT} {
-    foreach pattern [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                          OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                          SEQ_${vt}_${tag}_nldm_220123.lib] {
-        read_liberty $lib_dir/asap7sc7p5t_$pattern
-    }
-}
-read_liberty $lib_dir/fakeram7_64x256.lib
+read_corner_libraries [dict get {SS slow FF fast} $corner]
+read_sram_library
 
 # both levels linked flat
 read_verilog $engine_dir/layout/final.v

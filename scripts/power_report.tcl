@@ -1,6 +1,8 @@
 # openroad -exit -no_init scripts/power_report.tcl, with POWER_RUN set to workload or virus and POWER_LEVEL to engine or top
 # Reads what scripts/power_activity.py left in POWER_WORK (build/checks/power) and writes RUN.LEVEL.txt there.
 
+source [file join [file dirname [info script]] handoff_libraries.tcl]
+
 set root [file normalize [file join [file dirname [info script]] ..]]
 set run $::env(POWER_RUN)
 set level $::env(POWER_LEVEL)
@@ -53,10 +55,10 @@ suppress_message STA 1212
 foreach vt {LVT RVT SLVT} {
     foreach name [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz OA_${vt}_TT_nldm_211120.lib.gz \
                       SIMPLE_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib] {
-        read_liberty $lib_dir/asap7sc7p5t_$name
+        read_kit_liberty $lib_dir/asap7sc7p5t_$name
     }
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
+read_kit_liberty $lib_dir/fakeram7_64x256.lib
 
 # the top sees each engine through its delivered late view at TT
 if {$level eq "top"} {
