@@ -174,3 +174,6 @@ leshan_eq-cts-10,2026-12-23,79286d0+,leshan_eq,grt,0.1681,0,0.0060,0,,,12508,"le
 leshan_eq-cts-11,2026-12-23,79286d0+,leshan_eq,cts,0.2035,0,0.0061,,,,12508,"leshan_eq-cts-10 with the engines' pin buffers moved to branch buffers within 100 um and the branch's dummy loads removed: root 9 BUFx12, ADC input buffers 1277, but the pads were sized on readings too early for the moved engines, which ended 7 to 77 ps after the top; 1617 hold buffers at CTS (broadcast inputs 209) and 463 at GRT; rejected; record runs/leshan_eq-cts-11.rst"
 leshan_eq-cts-12,2026-12-23,c1a672f+,leshan_eq,grt,0.1650,0,0.0060,0,,,12508,"leshan_eq-cts-10 with the root chain and the engine pads sized in turn until neither changes (before and after the gate moves), pads without a cap, D P I T printed (runs/leshan_eq-cts-12.patch): converges one buffer later than cts-10 at 11 BUFx12 (261.6 ps SS) since no fixed point lies below u_engine7; engines -12.6 to +7.5 ps against the top at SS at CTS (cts-10 +3.5 to +24.5); hold buffers 1572 at CTS and 128 at GRT (1700; ADC inputs 1450 at CTS); skew 50.5 / 31.8 ps SS / FF at CTS; rejected; record runs/leshan_eq-cts-12.rst"
 icg-shift-1,2026-12-23,524c7c4+,both,checks,,,,,,,,"the kit's Liberty read through a mended copy (the clock gates' conditional falling arc) in the project's sessions, on release 1.1's builds: register clock pins without a rising edge in shift 2935 to 0 (engine), 520 to 0 (top); flat shift SS hold +23 to +15 ps, FF +0.61 to +0.63 ps (ADC inputs +0.61 to +3.01 ps), setup unchanged; pair shift FF hold +3.6 to +2.4 ps, SS +22.2 to +18.8 ps; engine shift tables gain acc_rd_data clock-to-output (equal to func), views differ by at most 0.002 ps; the delivered shift SDCs count budgets from another register (engine up to 9.8 ps at SS); check-boundary still FAIL, 30 of 2,496 register rows over 2 ps (28 of 2,464 in boundary-1, acc_rd_data now timed flat in shift); the mend stops on a file whose gates lack the condition; record runs/icg-shift-1.rst"
+eq_engine-route-11,2026-12-23,ebae17c,eq_engine,route,0.0162,0,0.0038,0,,5004.7,32404,"working build of release 1.2's flow at 8 threads from the clock tree on (placement of make-signoff-6): hold buffers 1413 + 60 (release 1.1: 2558 + 136); DRT 14665 ... 0; ECO 13 setup swaps, no delay cell, no DRT-1231"
+eq_engine-views-1,2026-12-23,ebae17c,eq_engine,handoff,,,,,,,,"make -j 6 build/handoff/eq_engine/view_check.txt on eq_engine-route-11 with signoff run --only parasitics: the delivered pair a corner; view check PASS at every corner, least safe 0.8 ps (res_data[36] late, probe, SS)"
+eq_engine-signoff-12,2026-12-23,ebae17c,eq_engine,signoff,0.01624,0,0.003761,,0,5004.7,34653,"signoff run -j 4 on eq_engine-route-11: SIGNOFF PASS eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); record 15 of 15; 21.07 mW; clock skew 48.2 ps"
