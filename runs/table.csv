@@ -177,3 +177,4 @@ icg-shift-1,2026-12-23,524c7c4+,both,checks,,,,,,,,"the kit's Liberty read throu
 eq_engine-route-11,2026-12-23,ebae17c,eq_engine,route,0.0162,0,0.0038,0,,5004.7,32404,"working build of release 1.2's flow at 8 threads from the clock tree on (placement of make-signoff-6): hold buffers 1413 + 60 (release 1.1: 2558 + 136); DRT 14665 ... 0; ECO 13 setup swaps, no delay cell, no DRT-1231"
 eq_engine-views-1,2026-12-23,ebae17c,eq_engine,handoff,,,,,,,,"make -j 6 build/handoff/eq_engine/view_check.txt on eq_engine-route-11 with signoff run --only parasitics: the delivered pair a corner; view check PASS at every corner, least safe 0.8 ps (res_data[36] late, probe, SS)"
 eq_engine-signoff-12,2026-12-23,ebae17c,eq_engine,signoff,0.01624,0,0.003761,,0,5004.7,34653,"signoff run -j 4 on eq_engine-route-11: SIGNOFF PASS eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); record 15 of 15; 21.07 mW; clock skew 48.2 ps"
+ci-rehearsal-12,2026-12-23,ebae17c,both,ci,,,,,,,,"'.ci/run' in a clean clone with an empty HOME and NUM_CORES=3 CI_SIGNOFF_CORES=2, beside leshan_eq-route-10 (10 threads) and eq_engine-signoff-12 (-j 4): exit 0 in 29.9 min (07:39 to 08:09 UTC); view self-test PASS; lock N/A (no lock beside the clone), design, bench, coverage, mutants PASS at both levels; floorplan checks pass; early sign-offs PARTIAL (4 passed each), the top's with the depth_derates note"

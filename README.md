@@ -188,7 +188,9 @@ self-test (tests/handoff/selftest.py, about a second), which writes the views of
 to pass on them and to fail on nine bad inputs. On an idle machine of 15 cores `make ci` took 17.5 minutes from a
 clean clone with an empty HOME (ci-rehearsal-10, commit 303c53d, before the self-test was added); with the
 self-test, from a clean clone of 2a17f7c with an empty HOME, it passed in 20.9 minutes beside a release run at four
-threads (ci-rehearsal-11).
+threads (ci-rehearsal-11). With the delivered views' plumbing and the top's early views under their new names, a
+clean clone of ebae17c passed in 29.9 minutes at three cores, beside a top build at ten threads and an engine
+sign-off at four (ci-rehearsal-12).
 
 | target | what it does |
 |---|---|
