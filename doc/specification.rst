@@ -466,10 +466,17 @@ Hold buffers
 
 The repairs keep 6 ps of hold margin at the top and the ECO after routing aims at 4 ps (``HOLD_SLACK_MARGIN`` and
 ``ECO_HOLD_MARGIN_PS`` in config.mk). Sign-off must read at least 3 ps at FF, and in release 1.1 it read 0.64 ps
-less than the ECO had met before its new wires had parasitics. A larger margin at the repairs would add buffers on
-every sample bit, whose worst hold slack sits at the margin itself. With the tree above, the clock tree and global
-route insert 1,605 hold buffers (leshan_eq-cts-10), against at most 1,650. The samples take 1,424 of them, for the
-derates on the latency described above, the scan links 112 and the engines' inputs 50.
+less than the ECO had met before its new wires had parasitics. A larger margin at the repairs would add cells on
+every sample bit, whose worst hold slack sits at the margin itself.
+
+The top's hold repair uses the kit's delay cells, which the platform bars with every ``*xp*`` cell to ease
+congestion. The top's spine is about 7% standard cells, so that reason does not apply there.
+``flow/leshan_eq/hold_cells.tcl`` runs the setup repair with them barred and allows them for the hold repair only,
+after the tree and at global route, and the resizer then takes HB4xp67_ASAP7_75t_R, the RVT buffer with the most
+hold delay for its area (40.7 ps at FF for 0.1021 um2, against 19.2 ps for 0.0729 um2 for BUFx2_ASAP7_75t_R).
+On release 1.2's placed top the clock tree and global route insert 784 hold cells (leshan_eq-cts-13), against at
+most 1,650, in 80.0 um2. The same placement with BUFx2 cells took 1,870 in 136.4 um2. The samples take 628 of the
+784, for the derates on the latency described above, and the scan links 107.
 
 Floorplan and power
 -------------------

@@ -177,3 +177,4 @@ icg-shift-1,2026-12-23,524c7c4+,both,checks,,,,,,,,"the kit's Liberty read throu
 eq_engine-route-11,2026-12-23,ebae17c,eq_engine,route,0.0162,0,0.0038,0,,5004.7,32404,"working build of release 1.2's flow at 8 threads from the clock tree on (placement of make-signoff-6): hold buffers 1413 + 60 (release 1.1: 2558 + 136); DRT 14665 ... 0; ECO 13 setup swaps, no delay cell, no DRT-1231"
 eq_engine-views-1,2026-12-23,ebae17c,eq_engine,handoff,,,,,,,,"make -j 6 build/handoff/eq_engine/view_check.txt on eq_engine-route-11 with signoff run --only parasitics: the delivered pair a corner; view check PASS at every corner, least safe 0.8 ps (res_data[36] late, probe, SS)"
 eq_engine-signoff-12,2026-12-23,ebae17c,eq_engine,signoff,0.01624,0,0.003761,,0,5004.7,34653,"signoff run -j 4 on eq_engine-route-11: SIGNOFF PASS eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); record 15 of 15; 21.07 mW; clock skew 48.2 ps"
+leshan_eq-cts-13,2026-12-23,650fb06+,leshan_eq,grt,0.0991,0,0.0048,0,,,12508,"leshan_eq-route-10's placed top with the kit's HB delay cells allowed for hold repair only (flow/leshan_eq/hold_cells.tcl: setup repair, then hold repair with */HB*xp67_ASAP7_75t_* allowed, after the tree and at global route): hold cells 568 at CTS and 216 at GRT (784; reference rerun 1602 + 268), all HB4xp67_ASAP7_75t_R, 80.0 um2 against 136.4; ADC inputs 628 (1657); setup SS +99.1 ps (+90.8), hold FF +4.8 ps (+6.1); overflow 0; pin_access on 5_1_grt.odb 0 pins without an access point; kept; record runs/leshan_eq-cts-13.rst"

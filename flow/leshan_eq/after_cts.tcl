@@ -432,6 +432,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # setup and hold at both corners
+source $::env(TOP_FLOW)/hold_cells.tcl
 repair_timing_helper
 
 if {[catch {detailed_placement} message]} {

@@ -77,8 +77,9 @@ export HOLD_SLACK_MARGIN = 6
 export ECO_HOLD_MARGIN_PS = 4
 # An endpoint that the swaps leave under that margin gets a delay cell in front
 # of its pin, routed again with the slew ECO's nets (flow/scripts/eco_size.tcl).
-# The platform bars the HB delay cells (*xp*), so the cell is the smallest
-# buffer in its slowest flavour, which the repairs use for hold as well.
+# The platform bars the HB delay cells (*xp*), which only the flow's hold
+# repairs lift (hold_cells.tcl), so the cell is the smallest buffer in its
+# slowest flavour.
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 # The slew ECO's margin: on the routed top of release 1.0 the flow's extraction
 # read the worst cell pin at SS at 319.79 ps and sign-off at 319.793 ps, so the
@@ -103,6 +104,7 @@ export CTS_ARGS = -sink_clustering_enable -macro_clustering_size 2 -macro_cluste
 export PRE_CTS_TCL = $(TOP_FLOW)/before_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/after_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/hold_cells.tcl
 export TOP_SDC = $(SDC_FILE)
 export ECO_SDC = $(TOP_SDC)
 

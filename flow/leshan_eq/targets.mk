@@ -35,7 +35,7 @@ $(TOP_STAMPS)/floorplan: FORCE
 $(TOP_STAMPS)/place: FORCE $(TOP_ENGINE_VIEWS) $(TOP_ENGINE_CHECK)
 	$(call stamp,flow/scripts/scan_stitch.tcl $(TOP_ENGINE_VIEWS))
 $(TOP_STAMPS)/cts: FORCE
-	$(call stamp,flow/leshan_eq/before_cts.tcl flow/leshan_eq/after_cts.tcl flow/scripts/scan_leaf_order.tcl)
+	$(call stamp,flow/leshan_eq/before_cts.tcl flow/leshan_eq/after_cts.tcl flow/leshan_eq/hold_cells.tcl flow/scripts/scan_leaf_order.tcl)
 $(TOP_STAMPS)/finish: FORCE
 	$(call stamp,flow/leshan_eq/final_rc.tcl flow/scripts/def_ends.py)
 
@@ -52,7 +52,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(call orfs,$(TOP_CONFIG),$(TOP_WORK),do-cts)
 
 $(TOP_STAMPS)/route: FORCE
-	$(call stamp,flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_size.tcl)
+	$(call stamp,flow/leshan_eq/hold_cells.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_size.tcl)
 
 # routing, then the timing ECO on the routed database (flow/scripts/eco.tcl)
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
