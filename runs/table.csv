@@ -178,3 +178,4 @@ eq_engine-route-11,2026-12-23,ebae17c,eq_engine,route,0.0162,0,0.0038,0,,5004.7,
 eq_engine-views-1,2026-12-23,ebae17c,eq_engine,handoff,,,,,,,,"make -j 6 build/handoff/eq_engine/view_check.txt on eq_engine-route-11 with signoff run --only parasitics: the delivered pair a corner; view check PASS at every corner, least safe 0.8 ps (res_data[36] late, probe, SS)"
 eq_engine-signoff-12,2026-12-23,ebae17c,eq_engine,signoff,0.01624,0,0.003761,,0,5004.7,34653,"signoff run -j 4 on eq_engine-route-11: SIGNOFF PASS eq_engine (30 passed; not applicable: frozen, antenna, rebuilt, levels); record 15 of 15; 21.07 mW; clock skew 48.2 ps"
 ci-rehearsal-12,2026-12-23,ebae17c,both,ci,,,,,,,,"'.ci/run' in a clean clone with an empty HOME and NUM_CORES=3 CI_SIGNOFF_CORES=2, beside leshan_eq-route-10 (10 threads) and eq_engine-signoff-12 (-j 4): exit 0 in 29.9 min (07:39 to 08:09 UTC); view self-test PASS; lock N/A (no lock beside the clone), design, bench, coverage, mutants PASS at both levels; floorplan checks pass; early sign-offs PARTIAL (4 passed each), the top's with the depth_derates note"
+leshan_eq-cts-13,2026-12-23,650fb06+,leshan_eq,grt,0.0991,0,0.0048,0,,,12508,"leshan_eq-route-10's placed top with the kit's HB delay cells allowed for hold repair only (flow/leshan_eq/hold_cells.tcl: setup repair, then hold repair with */HB*xp67_ASAP7_75t_* allowed, after the tree and at global route): hold cells 568 at CTS and 216 at GRT (784; reference rerun 1602 + 268), all HB4xp67_ASAP7_75t_R, 80.0 um2 against 136.4; ADC inputs 628 (1657); setup SS +99.1 ps (+90.8), hold FF +4.8 ps (+6.1); overflow 0; pin_access on 5_1_grt.odb 0 pins without an access point; kept; record runs/leshan_eq-cts-13.rst"
