@@ -19,7 +19,11 @@ export ADDITIONAL_LEFS = $(ENGINE_LEF)
 export ADDITIONAL_LIBS = $(ENGINE_LIB_SLOW)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_LIB_FAST)
-export PLATFORM_TCL = $(TOP_FLOW)/engine_views.tcl
+# The platform's config.mk, read after this file, sets PLATFORM_TCL again, and
+# without override the flow read the late views alone: the top's repairs took
+# u_engine4's early clock-to-output at FF as 229.6 ps against 199.9 ps and left
+# 21 engine outputs 9.2 ps short of hold at sign-off (leshan_eq-signoff-13).
+override export PLATFORM_TCL = $(TOP_FLOW)/engine_views.tcl
 
 # floorplan: die from the engine abstract, engines and pins by script
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
