@@ -111,16 +111,24 @@ attempt on `ERROR DRT-1231` (009d1a5).
 ## Release 1.2, in progress
 
 Release 1.2 recovers clock-tree and hold-repair cost on the frozen RTL, and builds and signs off the top against the
-engine's delivered views. The function, the RTL, the testbench and every target stay as in release 1.1. The flow
-at HEAD holds the changes below. Each was judged at the clock tree and global route on release 1.1's placements,
-and none has yet been through a whole `make signoff`, so the table of targets above keeps release 1.1's figures and
+engine's delivered views. The function, the RTL, the testbench and every target stay as in release 1.1. No
+`make signoff` of release 1.2's flow has run yet, so the table of targets above keeps release 1.1's figures, and
 release 1.1 (commit 3362af1) stays the release.
 
-| change | judged by | figure at global route (release 1.1) |
+| change at HEAD | judged by | figure (release 1.1) |
 |---|---|---|
-| The top is built, signed off and handed off against the engine's delivered views, an early and a late view a corner, with derate 1.0 on the engine's arcs in place of the 0.89 early derate; `make` builds the views from the routed engine and holds the top until their view check passes | views-1, boundary-1 | on release 1.1's top the pair and flat timing agree within 2.73 ps on register paths through engine pins (68 ps with the flow views) |
-| The top's balance step reads each engine's insertion through the timing engine, stops when a pin has no clock tree arc, takes the tree builder's delay buffers off the engines' branch, sizes the root chain to the engines' mean register arrival and moves u_adapt's nine clock gates onto taps of the register tree | leshan_eq-cts-6, leshan_eq-cts-noarcs | root delay 10 `BUFx12` (12); top register skew without derates 50.5 ps at SS at the clock tree, 60.5 ps at global route (121 ps) |
-| Scan chains are laid again leaf by leaf after the tree at both levels (flow/scripts/scan_leaf_order.tcl); the engine's repairs keep 10 ps of hold instead of 6, the top's ECO aims at 4 ps instead of 3 | eq_engine-cts-4, leshan_eq-cts-10 | hold buffers: engine 1,413 + 60 (2,558 + 136), top 1,482 + 123 (2,922 + 412) |
+| The top is built, signed off and handed off against the engine's delivered views, an early and a late view a corner, with derate 1.0 on the engine's arcs in place of the 0.89 early derate; `make` builds the views from the routed engine and holds the top until their view check passes | views-1, boundary-1, leshan_eq-route-10 | on release 1.1's top the pair and flat timing agree within 2.73 ps on register paths through engine pins (68 ps with the flow views) |
+| The top's balance step reads each engine's insertion through the timing engine, stops when a pin has no clock tree arc, takes the tree builder's delay buffers off the engines' branch, sizes the root chain to the engines' mean register arrival and moves u_adapt's nine clock gates onto taps of the register tree | leshan_eq-cts-6, leshan_eq-cts-noarcs, leshan_eq-route-10 | routed: root delay 9 `BUFx12`, 232.7 ps at SS without derates (12, 281.9 ps); top register skew 57.8 ps at SS (124.1 ps) |
+| Scan chains laid again leaf by leaf after the tree at both levels (flow/scripts/scan_leaf_order.tcl); the engine's repairs keep 10 ps of hold instead of 6; the top's ECO aims at 4 ps instead of 3 | eq_engine-cts-4, eq_engine-route-11, leshan_eq-cts-10 | engine hold buffers 1,413 + 60 (2,558 + 136) |
+| The top's hold repairs use the kit's delay cells (HB*xp67), which the platform bars elsewhere | leshan_eq-cts-13, leshan_eq-cts-14 | top hold buffers 571 + 265 = 836 at global route (2,922 + 412) |
+| The project's own timing sessions read the clock gates' Liberty as sign-off does, so shift mode times every register | icg-shift-1 | 2,935 engine and 520 top register clock pins were unclocked in shift |
+
+The engine of release 1.2's flow is built and signed off: eq_engine-route-11 and eq_engine-signoff-12 give SIGNOFF
+PASS eq_engine with setup +16.2 ps and hold +3.76 ps, 1,473 hold buffers, and its delivered views pass their check
+(eq_engine-views-1). The first top build on it, leshan_eq-route-10 (commit ebae17c), fails sign-off on hold at FF,
+-9.24 ps on 21 engine outputs into u_adapt (leshan_eq-signoff-13), because the platform's configuration set
+PLATFORM_TCL back and the top's flow read only the late engine views; d2afe34 fixes that, and leshan_eq-cts-14 shows
+the repairs then taking those paths (836 hold buffers at global route). No top of HEAD's flow has been routed.
 
 hold-census-1 gives release 1.1's hold buffers by cause and its clock trees, the figures that release 1.2 starts
 from. doc/design_review.rst has the review of the changed clock plan (CR-1 to CR-16).
@@ -134,13 +142,15 @@ in every mode, setup and hold, with signoff's parasitics, and fails on a missing
 check-boundary` compares the top's own analysis with flat timing through every engine pin.
 
 Open for release 1.2, with the best figure so far:
-- Top register skew at SS without derates: 60.5 ps at global route against the 50 ps aim (leshan_eq-cts-10). The
-  tree is balanced on placement parasitics, and its stages slow unevenly once routed; a balance on global-route
-  parasitics has not been built. Three trials of the balance step are recorded (leshan_eq-cts-6 to -12).
-- The pair against flat timing: 28 of 2,464 register rows differ by more than 2 ps on release 1.1's builds, up to
-  2.73 ps, by the lumped pin load of the views against the flat RC net (boundary-1).
-- No routed, extracted or signed-off build of release 1.2's flow yet: hold at FF of at least +3 ps at both levels
-  and in flat timing, setup within 3 ps of release 1.1's, power at the virus load and the DRT-1231 retry are unjudged.
+- A routed top of HEAD's flow, its sign-off and every project check on it (leshan_eq-route-10 predates the view
+  fix and the delay cells).
+- Top register skew at SS without derates: 57.8 ps routed (leshan_eq-route-10) and 60.5 ps at global route
+  (leshan_eq-cts-10) against the 50 ps aim. The tree is balanced on placement parasitics and its stages slow
+  unevenly once routed; a balance on global-route parasitics has not been built. Trials leshan_eq-cts-6 to -12 are
+  recorded.
+- The top's analysis against flat timing: up to 4.24 ps apart on register rows of leshan_eq-route-10 (2.73 ps on
+  release 1.1's builds), by the lumped pin load of the views against the flat RC net, against the 2 ps aim.
+- The review's CR-7 and CR-8 (chain and pad sizing, leshan_eq-cts-12 rejected) and CR-9 (the offset at FF).
 
 ## Hand-off views
 
