@@ -29,7 +29,9 @@ The ECO's route passed at its first attempt, so this build did not need the DRT-
 What was judged
 ---------------
 
-``signoff run`` fails slack only (51 of 54 items): hold at FF in every mode, ``u_engine4/acc_rd_data[17]`` to
+``signoff run`` gives SIGNOFF FAIL on two groups, slack and record (29 passed; DRC, LVS, routing, IR 0.97%,
+electrical, clocks and levels pass). Record: cell area 3,064.0 um2 against 2,960.2 recorded (release 1.1's top).
+Slack (51 of 54 items): hold at FF in every mode, ``u_engine4/acc_rd_data[17]`` to
 ``u_adapt.half[1].near_data[0][17]``, -9.24 ps, 21 of 12,336 endpoints, every one an engine output into u_adapt.
 check-pair reads the same -9.2 ps in func, shift and bist at FF and passes at SS (setup +89.4 ps, hold +10.0 ps).
 Flat timing reads hold -9 ps at FF in all three modes and passes at SS (func setup +16 ps, hold +10 ps).
@@ -75,7 +77,15 @@ root delay, port to the register branch,       281.9 / 167.7 ps       232.7 / 13
 late, no derates, SS / FF                      (12 BUFx12)
 top registers' skew, no derates, SS / FF       124.1 / 72.6 ps        57.8 / 47.6 ps
 hold at FF, sign-off                           +2.37 ps               -9.24 ps (view reading, above)
+setup at SS, sign-off                          +70.5 ps               +89.4 ps
+placed cells                                   19,963                 19,430
+standard-cell area                             2,960.1 um2            3,064.0 um2
+power at the virus load, TT                    184.1 mW               184.7 mW
+clock skew, clock slew at TT, port skew        123.0, 27.5, 8.3 ps    57.1, 28.9, 23.2 ps
+(sign-off)
 DRT-1231 retry                                 needed once            not needed
 =============================================  =====================  ===================================
 
-The skew and root figures are scripts/clock_census.tcl on the final database with the extraction of checks-11.
+The skew and root figures without derates are scripts/clock_census.tcl on the final database with the extraction
+of checks-11. The cell area rose by 104 um2 with 1,464 fewer hold buffers and the power by 0.6 mW; where the area
+went was not read.

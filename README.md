@@ -151,6 +151,8 @@ Open for release 1.2, with the best figure so far:
 - The top's analysis against flat timing: up to 4.24 ps apart on register rows of leshan_eq-route-10 (2.73 ps on
   release 1.1's builds), by the lumped pin load of the views against the flat RC net, against the 2 ps aim.
 - The review's CR-7 and CR-8 (chain and pad sizing, leshan_eq-cts-12 rejected) and CR-9 (the offset at FF).
+- Power at the virus load: 184.7 mW on leshan_eq-signoff-13 against release 1.1's 184.1 mW, with the top's cell
+  area up from 2,960.1 to 3,064.0 um2 (its record check fails on it); the cause is not read yet.
 
 ## Hand-off views
 
