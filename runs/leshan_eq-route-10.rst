@@ -87,5 +87,9 @@ DRT-1231 retry                                 needed once            not needed
 =============================================  =====================  ===================================
 
 The skew and root figures without derates are scripts/clock_census.tcl on the final database with the extraction
-of checks-11. The cell area rose by 104 um2 with 1,464 fewer hold buffers and the power by 0.6 mW; where the area
-went was not read.
+of checks-11. The cell area rose by 104 um2 with 1,464 fewer hold buffers, and the power by 0.6 mW. Summed by instance name
+on both final databases (a session not kept as a script), the placement's repair buffers (``place*``) went from
+220.9 to 487.9 um2, the hold buffers from 243.2 to 136.4 um2 and the wire repeaters from 91.0 to 55.5 um2; flops,
+inputs, outputs and clock cells are within 7 um2. The delivered views give each engine input its net's
+capacitance and each output its own drive and capacitance limit, where the flow views gave neither, which is the
+likely reason for the placement's new buffers; the nets they sit on were not read.

@@ -152,7 +152,8 @@ Open for release 1.2, with the best figure so far:
   release 1.1's builds), by the lumped pin load of the views against the flat RC net, against the 2 ps aim.
 - The review's CR-7 and CR-8 (chain and pad sizing, leshan_eq-cts-12 rejected) and CR-9 (the offset at FF).
 - Power at the virus load: 184.7 mW on leshan_eq-signoff-13 against release 1.1's 184.1 mW, with the top's cell
-  area up from 2,960.1 to 3,064.0 um2 (its record check fails on it); the cause is not read yet.
+  area up from 2,960.1 to 3,064.0 um2 (its record check fails on it): the placement's repair buffers grew from
+  220.9 to 487.9 um2 while the hold buffers fell from 243.2 to 136.4 um2; the nets behind it are not read yet.
 
 ## Hand-off views
 
