@@ -203,7 +203,9 @@ clean clone with an empty HOME (ci-rehearsal-10, commit 303c53d, before the self
 self-test, from a clean clone of 2a17f7c with an empty HOME, it passed in 20.9 minutes beside a release run at four
 threads (ci-rehearsal-11). With the delivered views' plumbing and the top's early views under their new names, a
 clean clone of ebae17c passed in 29.9 minutes at three cores, beside a top build at ten threads and an engine
-sign-off at four (ci-rehearsal-12).
+sign-off at four (ci-rehearsal-12), and a clean clone of d2afe34, whose top placement reads the engine's early
+views through the hook, in 25.6 minutes at three cores beside a top sign-off at eight (ci-rehearsal-13); later
+commits change documents and records only.
 
 | target | what it does |
 |---|---|
