@@ -71,7 +71,8 @@ Run names refer to the run table (runs/table.csv) and the records beside it.
 
 Open items of release 1.1 (signoff/pending has the mutant survivors with their causes); none fails a limit:
 - Flat hold at FF: flat timing passes with hold margins of +0.6 ps on the ADC inputs (shift mode) and +1 ps
-  elsewhere at FF (check-flat-10, as on make-signoff-5), and those margins move by a few picoseconds between builds
+  elsewhere at FF (check-flat-10, as on make-signoff-5; with the clock gates' Liberty read as sign-off reads it,
+  icg-shift-1 reads the ADC inputs at +3.0 ps in shift and the worst at +0.63 ps inside an engine), and those margins move by a few picoseconds between builds
   of the same flow: the ADC inputs were at -1.65 ps on make-signoff-3's top (check-flat-5); an engine input,
   `u_engine6` `bcast_data[202]`, was at -2.8 ps on leshan_eq-route-7. Three attempts are on record for the ports
   (39dfe92 for the scan inputs, judged in check-flat-5; 773ba38 for the ADC inputs, judged in check-flat-7 and
