@@ -116,10 +116,25 @@ checks:
 	exit $$status
 
 # every level to GDS, the top against the engine's delivered views once they pass their check,
-# signoff on each, then the checks above on the same builds
-signoff: engine-finish engine-abstract $(TOP_ENGINE_CHECK) top-finish
+# signoff on each, then the checks above on the same builds. The engine's sign-off needs only the
+# routed engine, so under make -j it runs beside the top's build, on SIGNOFF_ENGINE_CORES cores;
+# each sign-off's exit code is kept in a file and judged at the end. SIGNOFF_ARGS goes to both
+# runs (--record renews runs/signoff.csv from these runs).
+SIGNOFF_ARGS ?=
+SIGNOFF_ENGINE_CORES ?= $(NUM_CORES)
+.PHONY: signoff-engine signoff-top
+signoff-engine: engine-finish engine-abstract
+	@mkdir -p $(dir $(SIGNOFF_ENGINE)); rm -f $(SIGNOFF_ENGINE).status; \
+	signoff run signoff/eq_engine.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_ENGINE_CORES) --out $(SIGNOFF_ENGINE); \
+	echo $$? >$(SIGNOFF_ENGINE).status
+signoff-top: top-finish $(TOP_ENGINE_CHECK) | signoff-engine
+	@mkdir -p $(dir $(SIGNOFF_TOP)); rm -f $(SIGNOFF_TOP).status; \
+	signoff run signoff/leshan_eq.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) -D engine=$(ENGINE_VIEWS) --out $(SIGNOFF_TOP); \
+	echo $$? >$(SIGNOFF_TOP).status
+signoff: signoff-engine signoff-top
 	@status=0; \
-	signoff run signoff/eq_engine.toml -j $(NUM_CORES) --out $(SIGNOFF_ENGINE) || status=1; \
-	signoff run signoff/leshan_eq.toml -j $(NUM_CORES) -D engine=$(ENGINE_VIEWS) --out $(SIGNOFF_TOP) || status=1; \
+	for level in $(SIGNOFF_ENGINE) $(SIGNOFF_TOP); do \
+	    test "$$(cat $$level.status 2>/dev/null)" = 0 || { echo "signoff: $$level did not pass"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory checks FLAT_ENGINE=$(SIGNOFF_ENGINE) FLAT_TOP=$(SIGNOFF_TOP) || status=1; \
 	exit $$status
