@@ -194,9 +194,10 @@ came from a reading of the plan before the work, CR-6 to CR-16 from the review o
      - The spread is judged at global route and after extraction as well as at the clock tree. It stays open:
        60.5 ps at global route in leshan_eq-cts-10, whose stages slow unevenly once routed; a balance on
        global-route parasitics has not been built. The top keeps its 6 ps flow margin, since the ADC inputs' hold
-       sits at that margin and a wider one adds buffers on every sample bit.
+       sits at that margin and a wider one adds buffers on every sample bit. Release 1.2's routed top
+       (make-signoff-7) spreads 75.0 ps at SS and 65.4 ps at FF without derates, after 42.1 ps at the clock tree.
      - the spread of the top's registers at SS and FF without derates at each stage (leshan_eq-cts-6, -10, -12,
-       and the release record)
+       and the release record make-signoff-7)
    * - CR-7
      - The root chain is sized before the engines' pad buffers and the gate taps are placed, and those raise the
        engines' pin arrival afterwards, so the top's registers can end about one buffer early. The log's D, P, I
@@ -220,8 +221,9 @@ came from a reading of the plan before the work, CR-6 to CR-16 from the review o
        SS insertion only and the offset at FF is not measured by the step.
      - medium
      - The balance is made at SS, where the step reads the views' arcs. The offset at FF is not measured by the
-       step. It is to be measured in a session with the fast pair alone, on the routed top.
-     - the release record's insertion table at SS and FF (not yet run)
+       step. Measured on release 1.2's routed top with each corner's late view alone: the engines' registers sit
+       10.2 ps after the top's at SS and 15.3 ps at FF, so the SS balance leaves 5.1 ps more at FF. It stays open.
+     - make-signoff-7's record, table of engine offsets at SS and FF (scripts/clock_census.tcl)
    * - CR-10
      - Sign-off reads one engine view a corner, the late one at SS and the early one at FF, so hold at SS and
        setup at FF on engine outputs are judged with the other analysis's clock-to-output.

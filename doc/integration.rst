@@ -7,10 +7,10 @@ with two ``fakeram7_64x256`` SRAMs each, and its own spine logic along the south
 runs its core clock at 1.0 GHz at SS, 0.63 V, 100 C.
 
 The views are built by ``make handoff`` from the routed databases that signoff judged (see Timing models). Unless
-stated otherwise, the figures below come from release 1.1: the top of run leshan_eq-route-9, judged by run
-leshan_eq-signoff-12, on the engine of run eq_engine-route-10, judged by run eq_engine-signoff-11, all four parts of
-the one ``make signoff`` from a clean checkout named make-signoff-6 in the run table, and the views of run
-handoff-1 on those builds. Both levels are signed off (SIGNOFF PASS); what stays open is listed under Open items.
+stated otherwise, the figures below come from release 1.2: the top of run leshan_eq-route-11, judged by run
+leshan_eq-signoff-14, on the engine of run eq_engine-route-12, judged by run eq_engine-signoff-13, all four parts of
+the one ``make signoff`` from a clean checkout named make-signoff-7 in the run table, and the views of run
+handoff-2 on those builds. Where a figure is release 1.1's (make-signoff-6, handoff-1), it says so. Both levels are signed off (SIGNOFF PASS); what stays open is listed under Open items.
 
 Outline and pins
 ----------------
@@ -32,7 +32,7 @@ power layers      M8 and M9 carry VDD and VSS only
 
 The pins are in the order that the gearbox and the FEC expect, west to east. Each bus is in index order, bit 0
 westmost. The positions are the pin centres in the routed top as first measured on leshan_eq-route-3; the pin
-placement has not changed since: the abstract of handoff-1 puts all 611 signal pins on M5, 0.024 x 0.192 um from
+placement has not changed since: the abstracts of handoff-1 and handoff-2 put all 611 signal pins on M5, 0.024 x 0.192 um from
 y = 0, in the x ranges of the table below (read from its pin shapes).
 
 =======================  ========================================================================  ==================
@@ -81,19 +81,19 @@ it and must be budgeted by the chip on top of the block's 3%.
 ========================================  =========  =======================================  ======================
 figure                                    limit      measured                                 run
 ========================================  =========  =======================================  ======================
-top power at the virus load (TT)                     184.1 mW, each engine at 21.07 mW        leshan_eq-signoff-12
-engine power at the virus load (TT)                  21.1 mW, 11.7 mW of it in its two SRAMs  eq_engine-signoff-11
-drop inside the engine, VDD               0.6%       0.27% (1.91 mV)                          eq_engine-signoff-11
-drop inside the engine, VSS               0.6%       0.26% (1.81 mV)                          eq_engine-signoff-11
-drop at the top, VDD                      1.8%       0.88% (6.15 mV), at u_engine2            leshan_eq-signoff-12
-drop at the top, VSS                      1.8%       0.97% (6.81 mV), in the spine's middle   leshan_eq-signoff-12
-both levels                               2.4%       1.24%                                    check-targets-7
+top power at the virus load (TT)                     184.4 mW, each engine at 21.07 mW        leshan_eq-signoff-14
+engine power at the virus load (TT)                  21.1 mW, 11.7 mW of it in its two SRAMs  eq_engine-signoff-13
+drop inside the engine, VDD               0.6%       0.28% (1.97 mV)                          eq_engine-signoff-13
+drop inside the engine, VSS               0.6%       0.26% (1.81 mV)                          eq_engine-signoff-13
+drop at the top, VDD                      1.8%       0.88% (6.16 mV), at u_engine2            leshan_eq-signoff-14
+drop at the top, VSS                      1.8%       0.96% (6.70 mV), in the spine's middle   leshan_eq-signoff-14
+both levels                               2.4%       1.24%                                    check-targets-8
 ========================================  =========  =======================================  ======================
 
 Each SRAM is counted at 3 mW, as the specification asks, by the setting that adds 3 mW to every
 ``fakeram7_64x256`` instance in the engine's power and IR analysis. The top's sign-off ran after the engine's
 had finished, and counts each engine at the 21.07 mW of that run.
-The 184.1 mW at 0.7 V are about 263 mA, or about 11 mA a bump. The block uses 1.24% of the 3% that the
+The 184.4 mW at 0.7 V are about 263 mA, or about 11 mA a bump. The block uses 1.24% of the 3% that the
 specification allows from the bumps (at 1.25 times the virus load, 1.55%).
 
 Clocks
@@ -118,31 +118,38 @@ on ``adc_*`` may arrive up to 0.40 ns after the clock edge as the mean register 
 of the period each way. The minimum input delay is 0 on every port.
 
 The mean arrival is the insertion delay that the retimer's clock tree must balance the block against. The earliest
-and latest sinks are the views' clock tree arcs, which equal the routed top's own timing (handoff-1 on
-leshan_eq-route-9 with signoff's parasitics of leshan_eq-signoff-12, rising edge at a pin driven by the transition
+and latest sinks are the views' clock tree arcs, which equal the routed top's own timing (handoff-2 on
+leshan_eq-route-11 with signoff's parasitics of leshan_eq-signoff-14, rising edge at a pin driven by the transition
 that the SDC's BUFx4 gives it, the SDC's derates, the earliest and latest of the three modes).
 
 =============  ====================  ===========  ===========  ===========
 clock          figure                SS           TT           FF
 =============  ====================  ===========  ===========  ===========
-``clk``        mean register         576.3 ps     430.2 ps     347.5 ps
-``clk``        earliest sink         447.1 ps     336.3 ps     274.5 ps
-``clk``        latest sink           637.2 ps     477.2 ps     398.0 ps
-``clk``        register skew         123.0 ps
-``ring_clk``   mean register         83.3 ps      63.4 ps      52.2 ps
-``ring_clk``   earliest sink         68.7 ps      52.7 ps      44.0 ps
-``ring_clk``   latest sink           88.7 ps      67.9 ps      56.3 ps
-``clk``        engine, from its pin  223.7 to     167.9 to     135.9 to
-                                     308.4 ps     235.9 ps     194.3 ps
+``clk``        mean register         524.8 ps     392.4 ps     317.6 ps
+``clk``        earliest sink         447.2 ps     340.8 ps     279.9 ps
+``clk``        latest sink           607.4 ps     471.9 ps     393.5 ps
+``clk``        register skew         74.0 ps
+``ring_clk``   mean register         83.9 ps      63.9 ps      52.7 ps
+``ring_clk``   earliest sink         68.7 ps      52.6 ps      43.9 ps
+``ring_clk``   latest sink           86.8 ps      66.1 ps      54.9 ps
+``clk``        engine, from its pin  223.8 to     167.8 to     135.9 to
+                                     309.6 ps     237.1 ps     195.4 ps
 =============  ====================  ===========  ===========  ===========
 
-The mean arrivals and the skew are signoff's figures for the top's own registers (leshan_eq-signoff-12). The
+The mean arrivals and the skew are signoff's figures for the top's own registers (leshan_eq-signoff-14); the
+sinks and the engine's range from its pin are the views' arcs (handoff-2, scripts/integration_figures.py for the
+top). The
 earliest and latest ``clk`` sinks are estimates, because the engines' registers count with the insertion that the
 engines' views give from their pins. Each engine's ``clk`` pin has a buffer of its own in the spine, and inside the
-engine the pin drives one root buffer. From its pin, an engine clocks its registers at a mean of 260.6, 194.7 and
-157.3 ps at SS, TT and FF (eq_engine-signoff-11). At the root of the top's register tree a chain of twelve
-``BUFx12`` delay buffers (``delaybuf_34_clk`` to ``delaybuf_45_clk``, 296 ps at SS on the flow's extraction of
-leshan_eq-route-9) holds the top's registers back to the engines' insertion.
+engine the pin drives one root buffer. From its pin, an engine clocks its registers at a mean of 262.6, 196.0 and
+158.3 ps at SS, TT and FF (eq_engine-signoff-13). At the root of the top's register tree a chain of nine
+``BUFx12`` delay buffers (``delaybuf_39_clk`` to ``delaybuf_47_clk``; the last drives its output 232.4 ps after
+the edge at the port, at SS without derates on signoff's extraction, scripts/clock_census.tcl on
+leshan_eq-route-11) holds the top's registers back to the engines' insertion. The flow's balance step
+(flow/leshan_eq/after_cts.tcl) sizes that chain to the engines' mean register arrival, read from the views'
+clock tree arcs, and puts u_adapt's nine clock gates on taps of the register tree. Without derates the top's
+registers spread 75.0 ps at SS (65.4 ps at FF), against the 50 ps aim of the clock plan; the latest leaf is 58 ps
+after the mean (see Open items). Release 1.1 had twelve buffers and 123.0 ps of register skew in sign-off.
 
 Resets
 ------
@@ -193,15 +200,15 @@ clock-to-output less the hold constraint, less the wire.
 =======================================  ===========  ===========  ===========
 figure                                   SS           TT           FF
 =======================================  ===========  ===========  ===========
-``ring_out_*`` clock-to-output, late     375.6        275.3        220.3
-``ring_out_*`` clock-to-output, early    277.9        208.4        166.2
-``ring_in_*`` setup                      625.2        431.8        324.4
-``ring_in_*`` hold                       -39.1        -32.4        -24.4
+``ring_out_*`` clock-to-output, late     418.9        317.9        264.1
+``ring_out_*`` clock-to-output, early    292.0        221.8        179.8
+``ring_in_*`` setup                      731.1        509.4        384.7
+``ring_in_*`` hold                       -51.9        -39.6        -30.6
 =======================================  ===========  ===========  ===========
 
-These are the routed top's own figures (handoff-1, the worst port of each group over the three modes), which the
-views match to within 0.7 ps (Timing models). Hold between neighbours is then met for a ``ring_clk`` skew of up to
-about 190 ps at FF, less the wire, and setup leaves about 9 ns of the 10 ns period to the wire between blocks.
+These are the routed top's own figures (handoff-2, the worst port of each group over the three modes and both
+transitions, scripts/integration_figures.py), which the views match within the view check's bound (Timing
+models). Hold between neighbours is then met for a ``ring_clk`` skew of up to about 210 ps at FF, less the wire, and setup leaves about 8.8 ns of the 10 ns period to the wire between blocks.
 
 Scan and test mode
 ------------------
@@ -213,9 +220,9 @@ no chain.
 ==========  ==============  ============  ===========================================
 chains      clock           flops         count from
 ==========  ==============  ============  ===========================================
-0 to 31     ``clk``         1,245, 1,246  each engine's four chains, eq_engine-route-10
-32 to 35    ``clk``         1,053, 1,054  leshan_eq-route-9
-36          ``ring_clk``    67            leshan_eq-route-9
+0 to 31     ``clk``         1,245, 1,246  each engine's four chains, eq_engine-route-12
+32 to 35    ``clk``         1,053, 1,054  leshan_eq-route-11
+36          ``ring_clk``    67            leshan_eq-route-11
 ==========  ==============  ============  ===========================================
 
 The scan flops have an inverting output, so a chain inverts its data or not with its length, as the scan stitch
@@ -237,8 +244,8 @@ The sixteen SRAMs are tested at speed through the ring, in the ``bist`` mode of 
 
 After the test each engine clears its SRAMs and returns its credits, and traffic resumes without a reset. The
 SRAMs are counted at 3 mW each in the engine's power and IR figures above. The testbench's memory-test runs
-pass on the synthesized and final netlists of both levels, in the gate-level runs of eq_engine-signoff-11 and
-leshan_eq-signoff-12 (``bist_fault`` plants a stuck bit in the SRAM models and expects every engine's fail bit,
+pass on the synthesized and final netlists of both levels, in the gate-level runs of eq_engine-signoff-13 and
+leshan_eq-signoff-14 (``bist_fault`` plants a stuck bit in the SRAM models and expects every engine's fail bit,
 then a bit stuck only while ``clk`` is high and expects a pass)::
 
     eq_engine synth/test=bist        passes from seed1, seed2, seed3, ones
@@ -281,8 +288,8 @@ scripts/handoff_liberty.py):
 
 - The figures are the routed level's own timing at its ports: its final database, signoff's parasitics of the
   corner, its SDC in each mode with propagated clocks and the SDC's derates (0.95 early and 1.05 late on every cell
-  and net; 0.90 and 1.10 on the SRAMs inside the engine; at the top, the engines' views with the top's 0.89 early
-  derate on their arcs, as the top's sign-off reads them). The views carry no clock uncertainty.
+  and net; 0.90 and 1.10 on the SRAMs inside the engine; at the top, the engines' delivered views with 1.0 early
+  and late on their arcs, as the top's sign-off reads them). The views carry no clock uncertainty.
 - Every arc counts from the pin. The inputs and clock pins are driven by a transition, not a cell, and each
   constraint is the port-to-register delay against the capture clock's latency from its pin plus the register's
   check, for the rising and the falling transition at the pin, each from its own paths. Each clock-to-output is the
@@ -318,13 +325,22 @@ The view check (scripts/handoff_check.py, run by ``make handoff``) holds every v
 timing at each port, each transition at the port, each mode and each corner, by path: once at the routed conditions
 (the transitions that the SDC's BUFx4 gives each input pin, the SDC's 4 fF on each output) and once at a probe
 between the index points (35 ps at the clock pins, 70 ps at the data pins, 11 fF). It fails if a figure is optimistic
-by more than 2 ps or a clock tree arc is more than 2 ps from the routed earliest or latest sink. In handoff-1 both
-levels pass at every corner. Differences are view less routed in ps, with the sign turned for early
+by more than 2 ps or a clock tree arc is more than 2 ps from the routed earliest or latest sink.
+
+In handoff-2 (release 1.2) both levels pass at every corner. The least safe figures are 1.3 ps optimistic at the top
+(the engines' ``scan_in`` chains, setup at the probe at FF, an estimate) and 1.1 ps (``adc_data`` hold at the probe
+at SS), and 0.8 ps at the engine (``res_data`` late clock-to-output at the probe at SS); every clock tree arc is
+within 0.6 ps (top) and 0.5 ps (engine) of the routed sinks. The check's full reports of handoff-2 are
+runs/handoff-2-view-check-leshan_eq.txt and runs/handoff-2-view-check-eq_engine.txt, one row a port group, figure and
+corner. The tables below are release 1.1's (handoff-1), by the same check in the same layout; they are kept for
+their port groups, and handoff-2's reports give the current figures.
+
+In handoff-1 both levels passed at every corner. Differences are view less routed in ps, with the sign turned for early
 clock-to-output, so that a positive figure is pessimistic; each range runs over the group's ports, both transitions
 and the three modes. The top's rows on the engines' scan chains are estimates, since those paths start or end in
 an engine's view; no port path of either level reaches an SRAM, so no row rests on the SRAM's typical-only view.
 
-Top (``leshan_eq``), handoff-1:
+Top (``leshan_eq``), handoff-1 (release 1.1):
 
 ================  ==========================================  ==============  ==============  ==============
 ports             figure                                      SS              TT              FF
@@ -367,7 +383,7 @@ top chains        clock-to-output, early (probe)              -0.0 to +0.7    +0
 top chains        clock-to-output, late (probe)               -0.8 to +0.0    -0.6 to -0.0    -0.5 to -0.0
 ================  ==========================================  ==============  ==============  ==============
 
-Engine (``eq_engine``), handoff-1 (data and control is every port but the scan ports):
+Engine (``eq_engine``), handoff-1 (release 1.1; data and control is every port but the scan ports):
 
 ================  ==========================================  ==============  ==============  ==============
 ports             figure                                      SS              TT              FF
@@ -398,41 +414,47 @@ Figures that rest on the SRAM's typical-only view are the engine's internal path
 with a 10% derate at every corner); none of them reaches a port, so none is in the views' arcs. Figures that rest
 on the engine's view are the top's rows marked estimate above and the top's ``clk`` insertion.
 
-The views that the top was built and signed off against are not the delivered engine views. The top's flow and
-sign-off read the engine's flow views (flow/eq_engine/views.tcl: ``write_timing_model`` on the routed engine with
-the flow's extraction, one file a corner, each arc the late figure without derates, ``VDD`` and ``VSS`` as signal
-pins), with the top's 0.89 early derate on their arcs; the delivered engine views are the pair above, held against
-the routed engine alone. Held against the routed engine by the same check (view-check-1), the flow's engine views fail: at SS they
-are optimistic by up to 51.9 ps on late clock-to-output (``scan_out[2]``), 47.0 ps on early clock-to-output
-(``acc_rd_data[1]``), 24.5 ps on setup and 17.4 ps on hold (``scan_in``), their clock tree arcs are 8 to 20 ps off
-the routed insertion, they carry setup and hold arcs on ``scan_en`` and ``test_mode``, and ``VDD`` and ``VSS`` are
-signal pins. The top's SDC puts its 0.89 early derate on those arcs for that reason (its comments give the
-release 1.0 paths it was sized on), and flat timing of both final netlists with signoff's parasitics (check-flat-10,
-every mode at SS and FF) passes, with the hold margins of about 1 ps listed under Open items. The delivered views
-carry the derates in their arcs and need no such factor.
+The top is built, signed off and handed off against the delivered engine views above, the same files that a user
+of the engine would get. ``make`` writes them from the routed engine with signoff's extraction of it (``signoff run
+--only parasitics`` into a folder of its own) and holds the top's placement until their view check passes. How each
+part of the top's work reads them:
+
+- The top's flow (placement to the ECO) reads both files of each corner, the late view as the engine's maximum
+  library and the early view as its minimum (flow/leshan_eq/engine_views.tcl, sourced as the platform's Tcl), so its
+  setup repairs see the late and its hold repairs the early clock-to-output.
+- signoff's macro entry takes one Liberty file a corner: the late view at SS and TT, where setup binds, and the early
+  view at FF, where hold binds (signoff/leshan_eq.toml). The other half of each corner is judged by ``make
+  check-pair`` (scripts/check_pair.tcl), which reads both files of a corner in one session, in every mode, at SS and
+  FF, on the same netlist and parasitics as the sign-off.
+- The top's SDC sets 1.0 early and late on the engine's cell after the global derates, since the views already
+  carry the engine's own derates; signoff's ``timing.depth_derates`` entry records the reason.
+- The top's clock tree balances its registers to the engines' mean register arrival, read from the views' clock
+  tree arcs through the timing engine (flow/leshan_eq/after_cts.tcl). OpenSTA takes a macro's clock tree arcs from
+  the library read first at every corner, so the balance is made at SS.
+
+Through the views the top's analysis times every path that crosses an engine's pins; ``make check-boundary``
+(scripts/check_boundary.tcl and .py) holds each such path, read through the views, against flat timing of both
+final netlists with signoff's parasitics. Its figures are under Open items.
 
 
 Open items
 ----------
 
-Release 1.1 is signed off at both levels (see the README). These items stay open, each with its figure from the
-release run make-signoff-6 unless named otherwise; none fails a limit.
+Release 1.2 is signed off at both levels (see the README). These items stay open, each with its figure from the
+release run make-signoff-7 unless named otherwise; none fails a limit of the specification.
 
-- Flat hold at FF: timing both final netlists flat with signoff's parasitics (check-flat-10) passes in every mode, with
-  hold margins of about 1 ps at FF: +0.6 ps on the ADC inputs (shift mode) and +1 ps elsewhere. The margins move by
-  a few picoseconds between builds of the same flow; an engine input missed by 2.8 ps on a variant build
-  (leshan_eq-route-7, reverted). The top's sign-off times the engines through their views, so the block's own
-  sign-off does not see these paths; the chip's analysis through the views does not either.
-- The engine's own hold margin is +0.63 ps at FF (eq_engine-signoff-11).
-- The slew and hold ECO's detailed route stops on ``ERROR DRT-1231`` once in each build of the top, on the same
-  pin, and passes at its second attempt; the cause is not found.
+- The top's analysis through the engine views and flat timing of both final netlists are up to 4.20 ps apart on
+  register paths through engine pins and 3.51 ps on port paths (check-boundary, boundary-2), against that check's
+  own 2 ps bar; the largest is a setup path at FF with 738 ps of slack, and the hold rows over 2 ps are pessimistic
+  in the top's analysis. The cause read is the views' lumped pin load against the flat RC net. Flat timing passes
+  in every mode, with hold +4 ps at FF and +19 ps at SS (check-flat-11).
+- The top's registers spread 75.0 ps at SS without derates (74.0 ps in sign-off), against the clock plan's 50 ps
+  aim; the tree is balanced on placement parasitics.
+- Sign-off's macro entry takes one Liberty file a corner, so it times the engines with their late view at SS and TT
+  and their early view at FF; ``make check-pair`` times both views of each corner together at SS and FF in every
+  mode and passes (check-pair-2: setup +133.8 ps at SS, hold +3.8 ps at FF).
+- The top's hold margin is +3.80 ps at FF (ADC inputs), the engine's +3.76 ps at FF (eq_engine-signoff-13).
+- The slew and hold ECO's detailed route stopped on ``ERROR DRT-1231`` once in make-signoff-7 and passed at its
+  second attempt, as in every top build of release 1.1; the cause is not found.
 - Mutants: three survive at the top that no test at the ports can catch, and two at the engine that no input
   sequence allowed by the interface reference makes visible; the bars are met.
-- The top's hold buffers: 2,922 inserted at the clock tree and 412 after global route, against 12,508 synthesized
-  cells. They follow from the scan inputs' 50 ps hold reference in the flow and the balance of the top's registers
-  against the engines.
-- A chain of twelve ``BUFx12`` buffers, about 300 ps at SS, at the root of the top's register tree balances the
-  top's registers against the engines' insertion delay.
-- Views: the top's flow and sign-off read the engine's views from its flow, not the delivered pair (see Timing
-  models), with the 0.89 early derate in the top's SDC. Whether the top should be rebuilt on the delivered views,
-  with that derate removed, is left to the next release.

@@ -11,150 +11,106 @@ engine partition `eq_engine`, hardened once and placed eight times, and the top 
 
 ![Top level as routed: eight engines in one row over the south spine, metal layers M1 to M9](doc/leshan_eq_route.png)
 
-The picture is the top's GDS of release 1.1 (make-signoff-6: the top judged by leshan_eq-signoff-12, with the engine
-of eq_engine-signoff-11), drawn by scripts/gds_picture.py with the metal layers only (doc/eq_engine_route.png is the
+The picture is the top's GDS of release 1.2 (make-signoff-7: the top judged by leshan_eq-signoff-14, with the engine
+of eq_engine-signoff-13), drawn by scripts/gds_picture.py with the metal layers only (doc/eq_engine_route.png is the
 engine alone, and doc/leshan_eq_place.png the placed top with its cells coloured by unit and a legend naming each
-unit); `make pictures` drew all three from that run. doc/ir/*_signoff-8.png are the per-rail IR maps at the virus
-load of make-signoff-4, whose IR figures make-signoff-6 repeats (check-targets-7).
+unit); `make pictures` drew all three from that run. doc/ir/eq_engine_*_signoff-13.png and
+doc/ir/leshan_eq_*_signoff-14.png are the per-rail IR maps at the virus load of make-signoff-7, written by
+scripts/check_targets.py (check-targets-8) from signoff's voltage files of eq_engine-signoff-13 and
+leshan_eq-signoff-14; the older maps in doc/ir are named with their runs.
 
-## Status: release 1.1 is the signed-off release (SIGNOFF PASS at both levels in make-signoff-6 and under `--release`, every project check passing); release 1.2 is in progress and not yet built by `make signoff`; release 1.0 is superseded and was not signed off
+## Status: release 1.2 is the signed-off release (SIGNOFF PASS at both levels in make-signoff-7 and under `--release`); one project check, check-boundary, fails as a listed miss; release 1.1 is superseded
 
-Release 1.1 (doc/release_1.1.rst) is built by make-signoff-6 (runs/make-signoff-6.rst): one `make signoff
-NUM_CORES=12` from a clean clone of commit 242a0d1 with an empty build folder, in one piece, 237 minutes (22:47 to 02:44 UTC), exit 0. The
-release commit is 3362af1; its build inputs are those of 242a0d1, but no `make signoff` from a clean checkout of
-3362af1 itself has been run (the view scripts were written while make-signoff-6 ran). Its verdicts:
+Release 1.2 (doc/release_1.2.rst) is built by make-signoff-7 (runs/make-signoff-7.rst): one `make -j6 signoff
+NUM_CORES=12 SIGNOFF_ENGINE_CORES=3 SIGNOFF_ARGS=--record` from a clean clone of commit 9a546a8 with an empty build
+folder, 218 minutes (12:00 to 15:38 UTC, restarted once at 12:59 with more job slots, no stage run twice), exit 1
+on check-boundary alone. The release runs and the views were made in the same clone at ddd4ce3, whose only change
+is the renewed runs/signoff.csv. Its verdicts:
 
-- **SIGNOFF PASS eq_engine** (30 passed; not applicable: frozen, antenna, rebuilt, levels; eq_engine-signoff-11):
-  setup +15.5 ps, hold +0.63 ps. Under `--release` (eq_engine-release-4): SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, levels; record 15 of 15).
-- **SIGNOFF PASS leshan_eq** (31 passed; not applicable: frozen, antenna, rebuilt; leshan_eq-signoff-12): setup
-  +70.5 ps, hold +2.37 ps at FF, record 16 of 16. Under `--release` (leshan_eq-release-2): SIGNOFF PASS (31 passed; not applicable: frozen, antenna, rebuilt; record 16 of 16).
-- The project's checks on the same builds (checks-10): check-fourstate, check-scan (4 engine and 37 top chains),
-  power-activity (virus against workload: block 1.275, one engine 1.214), check-targets (13 of 13), and flat
-  timing in all six sessions (check-flat-10).
-- The views (handoff-1, `make -j9 handoff` on the same builds): the view check passes at both levels and all three
-  corners; no figure is optimistic by more than 1.0 ps against the routed level's own timing, and every clock
-  tree arc is within 0.5 ps of the routed insertion delay.
+- **SIGNOFF PASS eq_engine** (eq_engine-signoff-13): setup +16.2 ps, hold +3.76 ps at FF. Under `--release` (eq_engine-release-5): SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, levels; record 15 of 15).
+- **SIGNOFF PASS leshan_eq** (leshan_eq-signoff-14): setup +133.8 ps, hold +3.80 ps at FF. Under `--release` (leshan_eq-release-3): SIGNOFF PASS (31 passed; not applicable: frozen, antenna, rebuilt; record 16 of 16).
+- The project's checks on the same builds (checks-12): check-fourstate, check-scan (4 engine and 37 top chains),
+  power-activity (virus against workload: block 1.284, one engine 1.218), check-targets (13 of 13), flat timing in
+  all six sessions (check-flat-11: hold +4 ps at FF, +19 ps at SS), check-pair in all six sessions (check-pair-2)
+  pass. check-boundary fails (boundary-2): seven register rows a mode are 2.02 to 4.20 ps apart between the top's
+  analysis and flat timing, against its 2 ps bar; see Open items.
+- The views (handoff-2, `make -j6 handoff` on the same builds): the view check passes at both levels and all three corners; no figure is optimistic by more
+  than 1.3 ps against the routed level's own timing (0.8 ps at the engine), and every clock tree arc is within 0.6 ps
+  of the routed insertion delay. The engine's views are the files that the top was built and signed off against.
 
-Every figure of make-signoff-6 equals make-signoff-5's (the flow is deterministic at a fixed thread count; the top's
-ECO stopped once on `ERROR DRT-1231` on the same pin and passed at its second attempt, as before). Release 1.0
-(0d30b1d, make-signoff-1) was not signed off, and its views were optimistic by up to 78 ps at the top; it is
-superseded.
+Release 1.2 recovers clock-tree and hold-repair cost on the frozen RTL and builds and signs off the top against the
+engine's delivered views. The function, the RTL, the testbench and every target are as in release 1.1. Release 1.1
+(3362af1, make-signoff-6, doc/release_1.1.rst) is superseded; release 1.0 was not signed off.
 
-The table below holds make-signoff-6's figures (build commit 242a0d1, release commit 3362af1; later commits change
-records and documents only).
+The table below holds make-signoff-7's figures (build commit 9a546a8, release commit named in doc/release_1.2.rst;
+later commits change records and documents only).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| engine setup and hold, every mode, SS/TT/FF | no negative slack | setup +15.5 ps, hold +0.63 ps | eq_engine-signoff-11 |
-| top setup and hold, every mode, SS/TT/FF | no negative slack | setup +70.5 ps, hold +2.37 ps at FF (+16.1 ps at SS) | leshan_eq-signoff-12 |
-| flat timing, both netlists and parasitics | no negative slack | all six sessions pass: setup func SS +15 ps, hold +1 ps at FF (ADC inputs +0.6 ps in shift), +15 ps at SS | check-flat-10 |
-| engine routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | eq_engine-signoff-11 |
-| top routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | leshan_eq-signoff-12 |
-| slew | at most 320 ps | engine worst 301.9 ps at FF; top worst 316.2 ps at SS, over every pin and port | eq_engine-signoff-11, leshan_eq-signoff-12 |
-| clocks | slew 60 ps, port skew 50 ps | top clock slew 27.5 ps at TT, port skew 8.3 ps at SS | leshan_eq-signoff-12 |
-| IR drop at the virus load | engine 0.6%, top 1.8%, both 2.4% | engine 0.27%; top 0.88% (VDD), 0.97% (VSS); both 1.24% | eq_engine-signoff-11, leshan_eq-signoff-12, check-targets-7 |
-| power at the virus load (TT) | (reported) | top 184.1 mW with each engine at 21.07 mW | leshan_eq-signoff-12 |
-| power virus against workload | at least 1.2 times | whole block 1.275, one engine 1.214 | power-virus-8 |
-| throughput | at least 53.125 symbols per cycle | 53.125 | bench `+test=workload`, make-signoff-6's sign-offs |
-| testbench | every run passes | 14 of 14 (engine), 15 of 15 (top) in RTL; gate level 22 of 22 at both levels | eq_engine-signoff-11, leshan_eq-signoff-12 |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, after the listed exclusions | make-signoff-6's sign-offs |
-| engine cells | planned about 32,400 at 4 taps (the requirements' 25,000 is an estimate) | 32,404 synthesized, 35,875 placed and routed | eq_engine-signoff-11 |
-| top cells | planned about 11,000 | 12,508 synthesized (the two halves' trunk stages kept apart), 19,963 placed and routed | leshan_eq-signoff-12 |
-| die area | engine at most 12,100 um2, top 149,000 um2 | 11,903 um2 (56.16 x 211.95 um); 147,203 um2 (542.59 x 271.30 um) | make-signoff-6's sign-offs (goals) |
-| SLVT share | at most 25% of cells | engine 1.4%, top 3.9%, all levels 1.5% | check-targets-7 |
-| partition utilization | 54% at floorplan | 53.5% | check-targets-7 |
-| channels between engines | at most 12 um | 10.37 um | check-targets-7 |
-| spine wires at the worst cut | within the capacity of M2, M4 and M6 | 1,397 routed wires against 2,563 | check-targets-7 |
-| timing views against the routed levels | no figure optimistic by more than 2 ps; clock tree arcs within 2 ps of the insertion delays | least safe 1.0 ps (top, an estimate) and 0.7 ps (engine); clock tree arcs within 0.5 ps | handoff-1 |
+| engine setup and hold, every mode, SS/TT/FF | no negative slack | setup +16.2 ps, hold +3.76 ps | eq_engine-signoff-13 |
+| top setup and hold, every mode, SS/TT/FF | no negative slack | setup +133.8 ps, hold +3.80 ps at FF (+20.7 ps at SS) | leshan_eq-signoff-14 |
+| flat timing, both netlists and parasitics | no negative slack | all six sessions pass: setup func SS +16 ps, hold +4 ps at FF, +19 ps at SS | check-flat-11 |
+| the top with both engine views of a corner | no negative slack | all six sessions pass: setup +133.8 ps at SS, hold +3.8 ps at FF | check-pair-2 |
+| engine routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | eq_engine-signoff-13 |
+| top routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | leshan_eq-signoff-14 |
+| clocks | slew 60 ps, port skew 50 ps | top clock slew 26.6 ps, port skew 19.4 ps | leshan_eq-signoff-14 |
+| IR drop at the virus load | engine 0.6%, top 1.8%, both 2.4% | engine 0.28%; top 0.96% (6.70 mV); both 1.24% | eq_engine-signoff-13, leshan_eq-signoff-14, check-targets-8 |
+| power at the virus load (TT) | (reported) | top 184.4 mW with each engine at 21.07 mW | leshan_eq-signoff-14 |
+| power virus against workload | at least 1.2 times | whole block 1.284, one engine 1.218 | power-virus-9 |
+| throughput | at least 53.125 symbols per cycle | 53.125 | bench `+test=workload`, make-signoff-7's sign-offs |
+| testbench | every run passes | 14 of 14 (engine), 15 of 15 (top) in RTL; gate level 22 of 22 at both levels | eq_engine-signoff-13, leshan_eq-signoff-14 |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, after the listed exclusions | make-signoff-7's sign-offs |
+| engine cells | planned about 32,400 at 4 taps (the requirements' 25,000 is an estimate) | 32,404 synthesized, 34,653 placed and routed | eq_engine-signoff-13 |
+| top cells | planned about 11,000 | 12,508 synthesized (the two halves' trunk stages kept apart), 18,348 placed and routed | leshan_eq-signoff-14 |
+| die area | engine at most 12,100 um2, top 149,000 um2 | 11,903 um2 (56.16 x 211.95 um); 147,203 um2 (542.59 x 271.30 um) | make-signoff-7's sign-offs (goals) |
+| SLVT share | at most 25% of cells | engine 1.3%, top 4.2%, all levels 1.5% | check-targets-8 |
+| partition utilization | 54% at floorplan | 53.5% | check-targets-8 |
+| channels between engines | at most 12 um | 10.37 um | check-targets-8 |
+| spine wires at the worst cut | within the capacity of M2, M4 and M6 | 1,344 routed wires against 2,563 | check-targets-8 |
+| timing views against the routed levels | no figure optimistic by more than 2 ps; clock tree arcs within 2 ps of the insertion delays | least safe 1.3 ps (top, an estimate) and 0.8 ps (engine); clock tree arcs within 0.6 ps | handoff-2 |
 
 Run names refer to the run table (runs/table.csv) and the records beside it.
 
-Open items of release 1.1 (signoff/pending has the mutant survivors with their causes); none fails a limit:
-- Flat hold at FF: flat timing passes with hold margins of +0.6 ps on the ADC inputs (shift mode) and +1 ps
-  elsewhere at FF (check-flat-10, as on make-signoff-5; with the clock gates' Liberty read as sign-off reads it,
-  icg-shift-1 reads the ADC inputs at +3.0 ps in shift and the worst at +0.63 ps inside an engine), and those margins move by a few picoseconds between builds
-  of the same flow: the ADC inputs were at -1.65 ps on make-signoff-3's top (check-flat-5); an engine input,
-  `u_engine6` `bcast_data[202]`, was at -2.8 ps on leshan_eq-route-7. Three attempts are on record for the ports
-  (39dfe92 for the scan inputs, judged in check-flat-5; 773ba38 for the ADC inputs, judged in check-flat-7 and
-  reverted). The engine inputs' miss in leshan_eq-route-7 reads as the engine's flow view carrying its input hold
-  checks without the derates that flat timing puts on the engine's own clock path (about 8 ps on u_engine6's
-  156 ps); a check derate on that view in the top's SDC, with the ADC inputs' flow margin, would need a build of
-  its own, which has not been made.
-- The engine's own hold margin is +0.63 ps at FF (eq_engine-signoff-11), on
-  `u_in_buf.g_buffer[1].high_samples[224]`'s scan input.
-- The slew and hold ECO's detailed route stops on `ERROR DRT-1231` where a wire of the main route meets a pin away
-  from its access points at a box edge (leshan_eq-probe-3). It stopped once in make-signoff-4 and once in
-  leshan_eq-route-7, on other pins, and once in make-signoff-5 and make-signoff-6 (on make-signoff-4's pin), and
-  passed at the second attempt each time; a8059c8 allows a third attempt, which no build has needed yet. Why the
-  ECO's first iterations leave some 100 to 400 markers on a clean route is not found.
+What release 1.2 changed and gained, against release 1.1 (runs/make-signoff-7.rst, Before and after):
+
+| change | judged by | release 1.1 | release 1.2 |
+|---|---|---|---|
+| The top is built, signed off and handed off against the engine's delivered views, an early and a late view a corner, with derate 1.0 on the engine's arcs in place of the 0.89 early derate; `make` builds the views from the routed engine and holds the top until their view check passes; the top's flow reads both views of a corner (flow/leshan_eq/engine_views.tcl) | eq_engine-views-2, check-pair-2, boundary-2 | flow views up to 52 ps optimistic (view-check-1) | the delivered views, least safe 0.8 ps |
+| The top's balance step reads each engine's insertion through the timing engine, takes the tree builder's delay buffers off the engines' branch, sizes the root chain to the engines' mean register arrival and moves u_adapt's nine clock gates onto taps | leshan_eq-route-11 | root 12 `BUFx12`; top register skew 124.1 ps at SS without derates (hold-census-1), 123.0 ps in sign-off | root 9 `BUFx12`; 75.0 ps at SS without derates, 74.0 ps in sign-off |
+| Scan chains laid again leaf by leaf after the tree at both levels; the engine's repairs keep 10 ps of hold instead of 6; the top's ECO aims at 4 ps | eq_engine-route-12, leshan_eq-route-11 | engine hold buffers 2,694 | 1,473 |
+| The top's hold repairs use the kit's delay cells (HB4xp67), which the platform bars elsewhere | leshan_eq-route-11 | top hold buffers 3,334 + 57 ECO cells | 836 + 19 |
+| The project's own timing sessions read the clock gates' Liberty as sign-off does, so shift mode times every register | icg-shift-1 | 2,935 engine and 520 top register clock pins unclocked in shift | none |
+| whole block | make-signoff-7 | 24,943 hold buffers, 306,963 placed cells | 12,639 hold buffers, 295,572 placed cells |
+
+Open items of release 1.2 (signoff/pending has the mutant survivors with their causes):
+- check-boundary fails (boundary-2): the top's analysis through the engine views and flat timing of both netlists
+  are up to 4.20 ps apart on register rows (`u_engine5/acc_rd_data`, setup at FF with 738 ps of slack) and 3.51 ps
+  on port rows, against the check's 2 ps bar; the hold rows over 2 ps are pessimistic in the top's analysis. The
+  cause read in boundary-1 is the views' lumped pin load against the flat RC net. Release 1.1's builds read 2.73
+  ps (boundary-1). No limit of the specification is at stake: flat timing passes (check-flat-11).
+- Top register skew without derates: 75.0 ps at SS (leshan_eq-route-11), 57.8 ps on leshan_eq-route-10, against
+  the 50 ps aim of the clock plan; three attempts are on record (leshan_eq-cts-6, -10, -12, and the routed builds).
+  The tree is balanced on placement parasitics (42.1 ps there) and its stages slow unevenly once routed; the
+  latest leaf, `clkbuf_leaf_178_clk_regs`, is 58 ps after the mean. A balance on global-route parasitics has not
+  been built. Sign-off's own skew figure is 74.0 ps, with no limit on it.
+- Power at the virus load: 184.4 mW against release 1.1's 184.1 mW, and the top's cell area 3,005.3 um2 against
+  2,960.1 um2: the hold buffers fell by 161 um2, but the placement's repair buffers on engine inputs doubled (144.1
+  to 303.4 um2, BUFx6f 17 to 1,680), since the delivered views give those inputs their capacitance inside the
+  engine. Not recovered in this release.
+- The top's hold before its ECO was -30.3 ps at FF on two scan links (`u_dist.queue[25][2]` and
+  `u_adapt.total[21]` SI), +5.5 ps at global route; the ECO repaired them with 19 delay cells, and why the route
+  moved them was not read.
+- The slew and hold ECO's detailed route stopped on `ERROR DRT-1231` once in make-signoff-7 (`u_dist.read_pointer[4]`
+  SI) and passed at its second attempt, as in every top build of release 1.1; the cause is not found.
+- The review's CR-7 and CR-8 (root chain and pad sizing, leshan_eq-cts-12 rejected) and CR-9 (the balance's
+  offset at FF, not measured) stay open (doc/design_review.rst).
+- Sign-off's macro entry takes one Liberty file a corner, so it reads the engine's late view at SS and TT and the
+  early view at FF; `make check-pair` stands in for the other half of each corner and passes (check-pair-2).
 - Mutants: three survive at the top that no test at the ports can catch, and two at the engine that no input
-  sequence allowed by the interface reference makes visible (eq_engine-mutants-1). The engine's third survivor of
-  make-signoff-2 is caught by the engine's own readout bench. The bars are met.
-- For the next job: the top's hold buffers are 2,922 at the clock tree and 412 after global route, against 12,508
-  synthesized cells (leshan_eq-route-9, as in make-signoff-5); at the root of the top's register tree a chain of
-  twelve `BUFx12` delay buffers (296 ps at SS on the flow's extraction, late analysis) holds the top's registers
-  back to the engines' insertion delay.
-- The top is built and signed off against the engine's flow views (one late arc a pin without derates, and the
-  0.89 early derate of the top's SDC on them), not against the delivered engine views; whether the top should be
-  rebuilt on the delivered views without that derate is for the next job.
-- The slew ECO's repeater at the top was legalised 19.7 um from its request in leshan_eq-eco-4; make-signoff-4's to
-  make-signoff-6's tops needed no repeater.
+  sequence allowed by the interface reference makes visible (eq_engine-mutants-1); the bars are met.
 
-The flow of commit 009d1a5 (and of release 1.1) differs from release 1.0's in these ways, the first five judged by make-signoff-2 and
-the rest by make-signoff-4: the slew and hold ECO stage with new wires (a repeater or a larger drive for slew, a
-delay cell for hold), the ECO's 3 ps hold margin at the top, the top's macro-tree clusters of two engines, a 320 ps
-transition limit on every pin of the top (the engines' inputs had none: 860 were over 304 ps on release 1.0's top,
-leshan_eq-probe-1), an early derate of 0.89 on the engine's arcs at the top (write_timing_model writes the late arc
-without derates, which hid 12 ps of hold from the top's analysis), the core chains' scan inputs referred 50 ps
-earlier for hold in the flow only (39dfe92), and the ECO's requests at the pins, outside the macros, with a second
-attempt on `ERROR DRT-1231` (009d1a5).
-
-## Release 1.2, in progress
-
-Release 1.2 recovers clock-tree and hold-repair cost on the frozen RTL, and builds and signs off the top against the
-engine's delivered views. The function, the RTL, the testbench and every target stay as in release 1.1. No
-`make signoff` of release 1.2's flow has run yet, so the table of targets above keeps release 1.1's figures, and
-release 1.1 (commit 3362af1) stays the release.
-
-| change at HEAD | judged by | figure (release 1.1) |
-|---|---|---|
-| The top is built, signed off and handed off against the engine's delivered views, an early and a late view a corner, with derate 1.0 on the engine's arcs in place of the 0.89 early derate; `make` builds the views from the routed engine and holds the top until their view check passes | views-1, boundary-1, leshan_eq-route-10 | on release 1.1's top the pair and flat timing agree within 2.73 ps on register paths through engine pins (68 ps with the flow views) |
-| The top's balance step reads each engine's insertion through the timing engine, stops when a pin has no clock tree arc, takes the tree builder's delay buffers off the engines' branch, sizes the root chain to the engines' mean register arrival and moves u_adapt's nine clock gates onto taps of the register tree | leshan_eq-cts-6, leshan_eq-cts-noarcs, leshan_eq-route-10 | routed: root delay 9 `BUFx12`, 232.7 ps at SS without derates (12, 281.9 ps); top register skew 57.8 ps at SS (124.1 ps) |
-| Scan chains laid again leaf by leaf after the tree at both levels (flow/scripts/scan_leaf_order.tcl); the engine's repairs keep 10 ps of hold instead of 6; the top's ECO aims at 4 ps instead of 3 | eq_engine-cts-4, eq_engine-route-11, leshan_eq-cts-10 | engine hold buffers 1,413 + 60 (2,558 + 136) |
-| The top's hold repairs use the kit's delay cells (HB*xp67), which the platform bars elsewhere | leshan_eq-cts-13, leshan_eq-cts-14 | top hold buffers 571 + 265 = 836 at global route (2,922 + 412) |
-| The project's own timing sessions read the clock gates' Liberty as sign-off does, so shift mode times every register | icg-shift-1 | 2,935 engine and 520 top register clock pins were unclocked in shift |
-
-The engine of release 1.2's flow is built and signed off: eq_engine-route-11 and eq_engine-signoff-12 give SIGNOFF
-PASS eq_engine with setup +16.2 ps and hold +3.76 ps, 1,473 hold buffers, and its delivered views pass their check
-(eq_engine-views-1). The first top build on it, leshan_eq-route-10 (commit ebae17c), fails sign-off on hold at FF,
--9.24 ps on 21 engine outputs into u_adapt (leshan_eq-signoff-13), because the platform's configuration set
-PLATFORM_TCL back and the top's flow read only the late engine views; d2afe34 fixes that, and leshan_eq-cts-14 shows
-the repairs then taking those paths (836 hold buffers at global route). No top of HEAD's flow has been routed.
-
-hold-census-1 gives release 1.1's hold buffers by cause and its clock trees, the figures that release 1.2 starts
-from. doc/design_review.rst has the review of the changed clock plan (CR-1 to CR-16).
-
-Sign-off reads one Liberty file a corner for the engine, so signoff/leshan_eq.toml names the late view at slow
-and typical, where setup binds, and the early view at fast, where hold binds, and gives the reason for the 1.0
-derate on the engine's arcs (`depth_derates`). Hold at SS and setup at FF on paths from engine outputs are therefore
-judged by sign-off with the other analysis's clock-to-output. `make check-pair` (scripts/check_pair.tcl, part of
-`make checks`) stands in for that part: it times the final top with both views of each corner together at SS and FF
-in every mode, setup and hold, with signoff's parasitics, and fails on a missing or mislabelled view. `make
-check-boundary` compares the top's own analysis with flat timing through every engine pin.
-
-Open for release 1.2, with the best figure so far:
-- A routed top of HEAD's flow, its sign-off and every project check on it (leshan_eq-route-10 predates the view
-  fix and the delay cells).
-- Top register skew at SS without derates: 57.8 ps routed (leshan_eq-route-10) and 60.5 ps at global route
-  (leshan_eq-cts-10) against the 50 ps aim. The tree is balanced on placement parasitics and its stages slow
-  unevenly once routed; a balance on global-route parasitics has not been built. Trials leshan_eq-cts-6 to -12 are
-  recorded.
-- The top's analysis against flat timing: up to 4.24 ps apart on register rows of leshan_eq-route-10 (2.73 ps on
-  release 1.1's builds), by the lumped pin load of the views against the flat RC net, against the 2 ps aim.
-- The review's CR-7 and CR-8 (chain and pad sizing, leshan_eq-cts-12 rejected) and CR-9 (the offset at FF).
-- Power at the virus load: 184.7 mW on leshan_eq-signoff-13 against release 1.1's 184.1 mW, with the top's cell
-  area up from 2,960.1 to 3,064.0 um2 (its record check fails on it): the placement's repair buffers grew from
-  220.9 to 487.9 um2 while the hold buffers fell from 243.2 to 136.4 um2; the nets behind it are not read yet.
+hold-census-1 gives release 1.1's hold buffers by cause and its clock trees, the figures that release 1.2 started
+from; doc/design_review.rst has the review of the changed clock plan (CR-1 to CR-16).
 
 ## Hand-off views
 
@@ -165,27 +121,30 @@ top is built, since the top is built against the engine's views; for the top bui
 with a message when an input is missing or is not the file that signoff judged (checksums in each folder's
 inputs.txt). `HANDOFF_ENGINE`, `HANDOFF_TOP`,
 `HANDOFF_ENGINE_SIGNOFF`, `HANDOFF_TOP_SIGNOFF` and `HANDOFF_OUT` point it elsewhere. Nothing of it is committed.
-doc/integration.rst describes the block for chip integration and how to read the views. The views of release 1.1
-come from make-signoff-6's builds and sign-offs (eq_engine-route-10 judged by eq_engine-signoff-11, leshan_eq-route-9
-judged by leshan_eq-signoff-12); `make -j9 handoff` built them in 14 minutes (handoff-1).
+doc/integration.rst describes the block for chip integration and how to read the views. The views of release 1.2
+come from make-signoff-7's builds and sign-offs (eq_engine-route-12 judged by eq_engine-signoff-13, with the
+extraction of `signoff run --only parasitics` made inside the run; leshan_eq-route-11 judged by
+leshan_eq-signoff-14); the engine's were made inside the run (eq_engine-views-2) and are the files the top was
+built and signed off against, and `make -j6 handoff` added the top's in 19 minutes beside the top's release run
+(handoff-2).
 
 | view | files (LEVEL is eq_engine or leshan_eq, CORNER slow, typ or fast) | made by | from |
 |---|---|---|---|
-| GDS | LEVEL.gds | copied from the flow's 6_final.gds | eq_engine-route-10, leshan_eq-route-9 |
-| abstract | eq_engine.lef, leshan_eq.lef | the engine's from its flow (`make engine-abstract`); the top's by `write_abstract_lef` in scripts/handoff_views.tcl, with its M9 straps as supply pins | eq_engine-route-10, leshan_eq-route-9 |
-| Liberty, early and late | LEVEL_CORNER_min.lib, LEVEL_CORNER_max.lib | scripts/handoff_timing.tcl measures the routed level's port timing in each mode with signoff's parasitics and the SDC's derates (one session for each corner and mode); scripts/handoff_liberty.py writes the pair, each arc the worst of the three modes | eq_engine-route-10, leshan_eq-route-9, with the parasitics of eq_engine-signoff-11 and leshan_eq-signoff-12 |
-| netlist | LEVEL.v | `write_verilog` from the final database, physical-only cells left out (scripts/handoff_views.tcl) | eq_engine-route-10, leshan_eq-route-9 |
-| SPEF | LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef | copied from signoff's extraction at SS, TT and FF (ASAP7 has one rule set, so the three are the same) | eq_engine-signoff-11, leshan_eq-signoff-12 |
-| SDC | LEVEL_func.sdc, LEVEL_shift.sdc, LEVEL_bist.sdc | the level's constraints in one mode, resolved on the final database with all three corners and written by `write_sdc` (scripts/handoff_sdc.tcl) | eq_engine-route-10, leshan_eq-route-9 |
-| view check | LEVEL/view_check.txt | scripts/handoff_check.py: every view against the routed level's own timing at each port, each transition, mode and corner, at the routed slews and load and at a probe between the index points; `make handoff` fails if a figure is optimistic by more than 2 ps or a clock tree arc is more than 2 ps off | handoff-1 |
+| GDS | LEVEL.gds | copied from the flow's 6_final.gds | eq_engine-route-12, leshan_eq-route-11 |
+| abstract | eq_engine.lef, leshan_eq.lef | the engine's from its flow (`make engine-abstract`); the top's by `write_abstract_lef` in scripts/handoff_views.tcl, with its M9 straps as supply pins | eq_engine-route-12, leshan_eq-route-11 |
+| Liberty, early and late | LEVEL_CORNER_min.lib, LEVEL_CORNER_max.lib | scripts/handoff_timing.tcl measures the routed level's port timing in each mode with signoff's parasitics and the SDC's derates (one session for each corner and mode); scripts/handoff_liberty.py writes the pair, each arc the worst of the three modes | eq_engine-route-12, leshan_eq-route-11, with the parasitics of eq_engine-views-2 and leshan_eq-signoff-14 |
+| netlist | LEVEL.v | `write_verilog` from the final database, physical-only cells left out (scripts/handoff_views.tcl) | eq_engine-route-12, leshan_eq-route-11 |
+| SPEF | LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef | copied from signoff's extraction at SS, TT and FF (ASAP7 has one rule set, so the three are the same) | eq_engine-views-2, leshan_eq-signoff-14 |
+| SDC | LEVEL_func.sdc, LEVEL_shift.sdc, LEVEL_bist.sdc | the level's constraints in one mode, resolved on the final database with all three corners and written by `write_sdc` (scripts/handoff_sdc.tcl) | eq_engine-route-12, leshan_eq-route-11 |
+| view check | LEVEL/view_check.txt | scripts/handoff_check.py: every view against the routed level's own timing at each port, each transition, mode and corner, at the routed slews and load and at a probe between the index points; `make handoff` fails if a figure is optimistic by more than 2 ps or a clock tree arc is more than 2 ps off | handoff-2 |
 
-The view check of handoff-1 passes at both levels and all three corners: the least safe figure is 1.0 ps
-optimistic (the top's engine scan inputs, setup at the probe, an estimate) and 0.7 ps at the engine, and every clock
-tree arc is within 0.5 ps of the routed insertion (the check's reports are in runs/handoff-1-view-check-*.txt).
-Views made as release 1.0 made them fail the same check on these builds (view-check-1, runs/view-check-1.sh and
-runs/view-check-1-failures.txt): at SS the
-top's by up to 106 ps on late clock-to-output, with the `clk` clock tree minimum above its maximum, and the
-engine's flow views by up to 52 ps; both list `VDD` and `VSS` as signal pins.
+The view check of handoff-2 passes at both levels and all three corners: the least safe figure is 1.3 ps
+optimistic at the top (the engines' scan inputs, setup at the probe at FF, an estimate) and 0.8 ps at the engine,
+and every clock tree arc is within 0.6 ps of the routed insertion (runs/handoff-2-view-check-*.txt). Release 1.1's
+views passed it within 1.0 ps (handoff-1). Views made as release 1.0 made them fail the same check on release 1.1's
+builds (view-check-1, runs/view-check-1.sh and runs/view-check-1-failures.txt): at SS the top's by up to 106 ps on
+late clock-to-output, with the `clk` clock tree minimum above its maximum, and the engine's flow views by up to 52
+ps; both list `VDD` and `VSS` as signal pins.
 
 ## RTL freeze
 
@@ -205,8 +164,10 @@ self-test, from a clean clone of 2a17f7c with an empty HOME, it passed in 20.9 m
 threads (ci-rehearsal-11). With the delivered views' plumbing and the top's early views under their new names, a
 clean clone of ebae17c passed in 29.9 minutes at three cores, beside a top build at ten threads and an engine
 sign-off at four (ci-rehearsal-12), and a clean clone of d2afe34, whose top placement reads the engine's early
-views through the hook, in 25.6 minutes at three cores beside a top sign-off at eight (ci-rehearsal-13); later
-commits change documents and records only.
+views through the hook, in 25.6 minutes at three cores beside a top sign-off at eight (ci-rehearsal-13). A clean
+clone of ddd4ce3 (make signoff's new targets, the renewed record) passed in 31.6 minutes at three cores, beside
+the top's release run and `make handoff` (ci-rehearsal-14); later commits change documents, records and two
+scripts that CI does not run.
 
 | target | what it does |
 |---|---|
@@ -217,7 +178,7 @@ commits change documents and records only.
 | `make top-place`, `top-check` | top through placement, floorplan check with the spine wire count |
 | `make checks` | four-state reset simulation, scan shift simulation, the power virus against the workload (whole block and one engine), flat timing, targets that sign-off does not measure, the top with both engine views of a corner (check-pair), the top's analysis against flat timing through the engine pins (check-boundary) |
 | `make handoff` | the hand-off views of both levels and their check (see above); `-j9` runs the eighteen timing sessions side by side |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the checks |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the checks; under `make -j6` the engine's sign-off runs beside the top's build on `SIGNOFF_ENGINE_CORES` cores, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv (make-signoff-7 ran `make -j6 signoff NUM_CORES=12 SIGNOFF_ENGINE_CORES=3 SIGNOFF_ARGS=--record`) |
 
 Stages rerun when the content of their inputs changes (checksums in build/*/stamps), not their dates. Every top
 target depends on the engine's delivered views (build/handoff/eq_engine), so it rebuilds the engine and its views
