@@ -80,7 +80,7 @@ Views shipped
 are the same files that the top was built and signed off against. The view check passes at both levels and all three
 corners (handoff-2): no figure is optimistic by more than 1.3 ps at the top (an estimate, on the engines' scan
 chains) or 0.8 ps at the engine, and every clock tree arc is within 0.6 ps of the routed insertion delay; the
-reports are runs/handoff-2-view-check-*.txt.
+reports are runs/handoff-2-view-check-leshan_eq.txt and runs/handoff-2-view-check-eq_engine.txt.
 
 doc/integration.rst is the reference for the chip team: how the top reads the engine's views, the clocks and the
 insertion delays, and the figures of this release.
