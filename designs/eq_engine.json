@@ -37,6 +37,7 @@
       "rtl/eq_dft_ctrl.sv",
       "rtl/eq_ring_node.sv",
       "rtl/eq_ring_bridge.sv",
+      "rtl/eq_revision.sv",
       "rtl/eq_csr.sv",
       "rtl/eq_dist.sv",
       "rtl/eq_coll.sv",

@@ -21,6 +21,7 @@
     "rtl/eq_ring_bridge.sv",
     "rtl/eq_ring_node.sv",
     "rtl/eq_rst_sync.sv",
+    "rtl/eq_revision.sv",
     "rtl/eq_sync.sv",
     "rtl/eq_tap_bank.sv",
     "rtl/leshan_eq.sv"

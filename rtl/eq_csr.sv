@@ -206,6 +206,13 @@ module eq_csr
     assign fail_seen[FAR1] = far_fail_pass[1];
   end
 
+  // layout revision, raised by metal-only changes
+  logic [7:0] revision;
+
+  eq_revision u_revision (
+    .revision (revision)
+  );
+
   // read data
   always_comb begin
     read_data = 32'd0;
@@ -217,7 +224,7 @@ module eq_csr
     end else begin
       case (address)
         ID_ADDRESS: begin
-          read_data = {16'h4c45, 8'h01, 8'(FFE_TAPS)};
+          read_data = {16'h4c45, revision, 8'(FFE_TAPS)};
         end
         CONTROL_ADDRESS: begin
           read_data[0] = adapt;

@@ -24,7 +24,7 @@ files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("de
 # eq_acc's concurrent assertions are beyond Icarus, which keeps only the immediate ones
 cd "$root" || fail "no $root"
 iverilog -g2012 -gsupported-assertions -o "$work/fourstate.vvp" -s fourstate_tb \
-    tb/eq_sram_fault_pkg.sv $files tb/models/fakeram7_64x256.sv tests/cases/icg_asap7_model.sv \
+    tb/eq_sram_fault_pkg.sv $files tb/models/fakeram7_64x256.sv tests/cases/icg_asap7_model.sv tests/cases/tie_asap7_model.sv \
     tests/cases/fourstate_tb.sv >"$work/build.log" 2>&1 ||
     { grep -v 'sorry: constant selects' "$work/build.log" | head -20; fail "Icarus did not build the bench"; }
 
