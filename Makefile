@@ -53,7 +53,8 @@ $(ENGINE_STAMPS)/floorplan: FORCE
 	$(call stamp,flow/eq_engine/outline.tcl flow/eq_engine/pins.tcl flow/eq_engine/macros.tcl \
 		flow/eq_engine/pdn.tcl flow/scripts/scan_swap.tcl,$(DONT_USE_CELLS))
 $(ENGINE_STAMPS)/place: FORCE
-	$(call stamp,flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl)
+	$(call stamp,flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/scripts/spare_sites.py \
+		flow/scripts/place_repair.tcl)
 $(ENGINE_STAMPS)/cts: FORCE
 	$(call stamp,flow/eq_engine/backend.mk flow/eq_engine/before_cts.tcl flow/eq_engine/after_cts.tcl flow/scripts/scan_leaf_order.tcl)
 $(ENGINE_STAMPS)/route: FORCE

@@ -32,6 +32,16 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Spare clusters after global placement: every logic cell within 20 um of one, and
+# within 10 um in the DFE and accumulator strips, where the fixed loops leave the
+# least slack. The cover keeps 4 and 1.5 um of that for the cells that legalization,
+# the tree and the repairs move or add. 30 clusters are 1% of the placed cells.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_RADIUS = 16
+export SPARE_DENSE_RADIUS = 8.5
+export SPARE_DENSE_UNITS = ^(u_dfe|u_acc)\.
+export SPARE_MIN_CLUSTERS = 30
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # clock tree, routing and views

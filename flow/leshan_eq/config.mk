@@ -26,7 +26,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_LIB_FAST)
 override export PLATFORM_TCL = $(TOP_FLOW)/engine_views.tcl
 
 # floorplan: die from the engine abstract, engines and pins by script
-export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/before_floorplan.tcl
+# the layout revision's tie pairs, a bit each
+export REVISION_CELLS = ^u_csr\.u_revision\.g_bit\\?\[(\d)\\?\]\.
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
@@ -63,6 +65,16 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # bits the database names with escaped brackets
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Spare clusters after global placement, where the spine's logic is: every logic
+# cell within 20 um of one, with 2 um of that kept for the cells that legalization,
+# the tree and the repairs move or add. Rows stop short of the engines, so no
+# cluster lies under one. 16 clusters are 1% of the placed cells. The revision's
+# tie pairs are placed in the same step.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_RADIUS = 18
+export SPARE_DENSE_RADIUS = 18
+export SPARE_MIN_CLUSTERS = 16
 export SCAN_CHAINS = 32 clk 33 clk 34 clk 35 clk 36 ring_clk
 export SCAN_PLAIN_REGEX = (^|\.)(stage1|sync_out)(\\?\[\d+\\?\])?\$$|^u_dft_ctrl\.
 

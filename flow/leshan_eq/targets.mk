@@ -13,7 +13,7 @@ TOP_ENGINE_DELIVERED = $(filter $(abspath $(HANDOFF_ENGINE_DIR)),$(abspath $(ENG
 TOP_ENGINE_CHECK = $(if $(TOP_ENGINE_DELIVERED),$(HANDOFF_ENGINE_DIR)/view_check.txt)
 TOP_ENGINE_GDS = $(if $(TOP_ENGINE_DELIVERED),$(HANDOFF_ENGINE_DIR)/eq_engine.gds)
 TOP_SETTINGS = flow/common.mk $(TOP_CONFIG) flow/leshan_eq/units.mk flow/leshan_eq/synth_keep.tcl constraints/leshan_eq.sdc
-TOP_FLOORPLAN = $(addprefix flow/leshan_eq/,outline.tcl pin_order.tcl pins.tcl macros.tcl bump_plan.tcl pdn.tcl)
+TOP_FLOORPLAN = $(addprefix flow/leshan_eq/,before_floorplan.tcl outline.tcl pin_order.tcl pins.tcl macros.tcl bump_plan.tcl pdn.tcl)
 TOP_STAMPS = $(TOP_WORK)/stamps
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-timing top-check top-bumps top-signoff-early
@@ -33,7 +33,7 @@ $(TOP_STAMPS)/synth: FORCE $(ENGINE_VIEWS)/eq_engine.lef $(TOP_ENGINE_CHECK)
 $(TOP_STAMPS)/floorplan: FORCE
 	$(call stamp,$(TOP_FLOORPLAN) flow/scripts/scan_swap.tcl)
 $(TOP_STAMPS)/place: FORCE $(TOP_ENGINE_VIEWS) $(TOP_ENGINE_CHECK)
-	$(call stamp,flow/scripts/scan_stitch.tcl $(TOP_ENGINE_VIEWS))
+	$(call stamp,flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/scripts/spare_sites.py $(TOP_ENGINE_VIEWS))
 $(TOP_STAMPS)/cts: FORCE
 	$(call stamp,flow/leshan_eq/before_cts.tcl flow/leshan_eq/after_cts.tcl flow/leshan_eq/hold_cells.tcl flow/scripts/scan_leaf_order.tcl)
 $(TOP_STAMPS)/finish: FORCE
