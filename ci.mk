@@ -18,6 +18,7 @@ ci-function-top:
 	signoff run signoff/leshan_eq.toml --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_CORES) --out build/signoff/ci.leshan_eq
 
 ci-engine: engine-check
+	SPARE_LEVEL=engine SPARE_ODB=$(ENGINE_RESULTS)/3_place.odb openroad -exit -no_init -no_splash scripts/check_spares.tcl
 	signoff run signoff/eq_engine.toml --early $(ENGINE_RESULTS)/3_place.odb -j $(NUM_CORES) \
 		--out build/signoff/ci.eq_engine.early
 

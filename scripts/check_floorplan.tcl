@@ -313,11 +313,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
 }
 set scan_flops 0
+set spare_flops 0
 set off_chain {}
 set plain {}
 foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} {
         lappend plain [$inst getName]
+    }
+    # spare flops stay off the chains, every input on a tie cell
+    if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        incr spare_flops
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                fail "spare flop [$inst getName] has [[$iterm getMTerm] getName] off a tie cell"
+            }
+        }
+        continue
     }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         incr scan_flops
@@ -343,7 +364,7 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
     fail "chain lengths [join $lengths {, }] are not balanced"
 }
 if {$failures == $scan_failures} {
-    pass "scan: $chains chains of [join $lengths {, }] flops, $scan_flops scan flops"
+    pass "scan: $chains chains of [join $lengths {, }] flops, $scan_flops scan flops, $spare_flops spare flops tied off the chains"
 }
 
 if {$failures} {

@@ -58,6 +58,9 @@ def from_database(odb, work, stem):
     return verilog
 
 
+SPARE_PREFIX = "spare_"
+
+
 def trace(module, modules, cells, inner_chains):
     """[(chain, [stage names], inversions)] from each scan_in bit to its scan_out bit."""
     loads = netlist.connections(module, modules)
@@ -130,7 +133,22 @@ def trace(module, modules, cells, inner_chains):
                 net = out_pins[modules[master].bits("scan_out").index(f"scan_out[{inner}]")]
         chains.append((index, stages, inverted))
 
-    stray = [name for name, (master, _) in module.instances.items() if kinds.get(master) == "scan" and name not in on_chain]
+    # spare flops stay off the chains with every input on a tie cell; any other flop off a chain is a fault
+    spares = [name for name, (master, _) in module.instances.items()
+              if kinds.get(master) == "scan" and name.startswith(SPARE_PREFIX) and name not in on_chain]
+    for name in spares:
+        master, pins = module.instances[name]
+        for pin, attributes in cells[master]["pins"].items():
+            if attributes.get("direction") != "input":
+                continue
+            nets = pins.get(pin, [])
+            if len(nets) != 1 or not any(module.instances[other][0].startswith(("TIELO", "TIEHI"))
+                                         for other, _ in loads.get(nets[0], []) if other in module.instances):
+                raise Failure(f"{module.name}: spare flop {name} has {pin} on {nets or 'no net'}, not on a tie cell")
+    if spares:
+        print(f"check-scan: {module.name}: {len(spares)} spare flops off the chains, every input tied")
+    stray = [name for name, (master, _) in module.instances.items()
+             if kinds.get(master) == "scan" and name not in on_chain and not name.startswith(SPARE_PREFIX)]
     if stray:
         raise Failure(f"{module.name}: {len(stray)} scan flops on no chain, such as {', '.join(stray[:3])}")
     return chains

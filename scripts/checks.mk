@@ -6,8 +6,9 @@ FLAT_ENGINE ?= build/checks/so-engine
 FLAT_TOP ?= build/checks/so-top
 FLAT_MODES = func shift bist
 FLAT_CORNERS = SS FF
+FLAT_LOGS ?= build/checks
 
-.PHONY: check-fourstate check-scan check-targets check-flat check-flat-parasitics check-pair check-boundary \
+.PHONY: check-fourstate check-scan check-spares check-targets check-flat check-flat-parasitics check-pair check-boundary \
 	boundary-tables power-activity checks signoff
 
 check-fourstate:
@@ -16,6 +17,13 @@ check-fourstate:
 check-scan:
 	python3 scripts/check_scan.py engine
 	python3 scripts/check_scan.py top
+
+# spares: count, mix and distances on each level's final database, and as placed
+check-spares: check-spares-engine check-spares-top
+check-spares-%: | build/checks
+	@SPARE_LEVEL=$* openroad -exit -no_init -no_splash scripts/check_spares.tcl >build/checks/spares_$*.log 2>&1; \
+	    status=$$?; grep -h '^FAIL\|^spare check' build/checks/spares_$*.log || \
+	    { echo "spare check $*: FAIL: no verdict, see build/checks/spares_$*.log"; status=1; }; exit $$status
 
 check-targets:
 	ENGINE_SIGNOFF=$(SIGNOFF_ENGINE) TOP_SIGNOFF=$(SIGNOFF_TOP) python3 scripts/check_targets.py
@@ -44,8 +52,8 @@ check-flat:
 	for mode in $(FLAT_MODES); do \
 	    for corner in $(FLAT_CORNERS); do \
 	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ENGINE=$(FLAT_ENGINE) FLAT_TOP=$(FLAT_TOP) \
-	            sta -no_init -exit -threads $(NUM_CORES) scripts/check_flat.tcl >build/checks/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
-	        grep -h '^flat ' build/checks/flat_$${mode}_$${corner}.log || { echo "flat $$mode $$corner FAIL: no verdict, see build/checks/flat_$${mode}_$${corner}.log"; status=1; }; \
+	            sta -no_init -exit -threads $(NUM_CORES) scripts/check_flat.tcl >$(FLAT_LOGS)/flat_$${mode}_$${corner}.log 2>&1 || status=1; \
+	        grep -h '^flat ' $(FLAT_LOGS)/flat_$${mode}_$${corner}.log || { echo "flat $$mode $$corner FAIL: no verdict, see $(FLAT_LOGS)/flat_$${mode}_$${corner}.log"; status=1; }; \
 	    done; \
 	done; \
 	exit $$status
@@ -110,7 +118,7 @@ build/checks:
 
 checks:
 	@status=0; \
-	for check in check-fourstate check-scan power-activity check-targets check-flat check-pair check-boundary; do \
+	for check in check-fourstate check-scan check-spares power-activity check-targets check-flat check-pair check-boundary; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

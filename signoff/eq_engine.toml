@@ -110,3 +110,24 @@ build = "openroad -exit -no_init tests/faults/mirror_sram.tcl"
 command = "openroad -exit -no_init scripts/check_floorplan.tcl"
 says = "must face west"
 needs = ["build/eq_engine/results/asap7/eq_engine/base/3_place.odb"]
+
+[[fault]]
+name = "flop_off_chain_floorplan"
+build = "openroad -exit -no_init tests/faults/flop_off_chain.tcl"
+command = "openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "scan flops on no chain"
+needs = ["build/eq_engine/results/asap7/eq_engine/base/3_place.odb", "build/eq_engine/results/asap7/eq_engine/base/6_final.odb"]
+
+[[fault]]
+name = "flop_off_chain_scan"
+build = "openroad -exit -no_init tests/faults/flop_off_chain.tcl"
+command = "python3 scripts/check_scan.py engine"
+says = "scan flops on no chain"
+needs = ["build/eq_engine/results/asap7/eq_engine/base/3_place.odb", "build/eq_engine/results/asap7/eq_engine/base/6_final.odb"]
+
+[[fault]]
+name = "spare_cluster_removed"
+build = "openroad -exit -no_init tests/faults/spare_cluster_removed.tcl"
+command = "make --no-print-directory check-spares-engine"
+says = "spare check engine: FAIL"
+needs = ["build/eq_engine/results/asap7/eq_engine/base/3_place.odb", "build/eq_engine/results/asap7/eq_engine/base/6_final.odb"]
