@@ -129,6 +129,9 @@ engine-signoff-early: $(ENGINE_RESULTS)/3_place.odb
 # the delivered views of both levels; the top is built against the engine's
 include flow/handoff.mk
 
+# metal-only changes on a released database
+include flow/eco.mk
+
 # leshan_eq
 -include flow/leshan_eq/targets.mk
 
