@@ -139,12 +139,16 @@ include flow/eco.mk
 include scripts/checks.mk
 include ci.mk
 
-# layout pictures for the documents: the placed top by unit, and each level's final GDS
+# layout pictures for the documents: each placed level by unit, spares in a colour of their own,
+# and each level's final GDS
 .PHONY: pictures
 pictures:
 	mkdir -p build/pictures
 	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb LAYOUT_BOXES=build/pictures/leshan_eq.boxes \
 		openroad -exit -no_init scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/leshan_eq.boxes doc/leshan_eq_place.png 900
+	LAYOUT_DB=$(ENGINE_RESULTS)/6_final.odb LAYOUT_BOXES=build/pictures/eq_engine.boxes \
+		openroad -exit -no_init scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/eq_engine.boxes doc/eq_engine_place.png 600
 	$(PYTHON_EXE) scripts/gds_picture.py $(ENGINE_RESULTS)/6_final.gds doc/eq_engine_route.png 260
 	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_RESULTS)/6_final.gds doc/leshan_eq_route.png 900

@@ -1,5 +1,6 @@
 # Boxes of a placed or routed level for scripts/layout_picture.py: die, macros, and standard cells
-# grouped by the first level of their instance name.
+# grouped by the first level of their instance name; spare cells (spare_ prefix) and the layout
+# revision's tie cells in groups of their own.
 # Usage: LAYOUT_DB=... LAYOUT_BOXES=... openroad -exit -no_init scripts/layout_boxes.tcl
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
@@ -22,7 +23,13 @@ foreach inst [$block getInsts] {
     if {[$master getType] ne "CORE"} continue
     set name [$inst getName]
     set group [lindex [split $name "."] 0]
-    if {$group eq $name} { set group top }
+    if {[string match spare_* $name]} {
+        set group spares
+    } elseif {[string match *u_revision.* $name]} {
+        set group revision
+    } elseif {$group eq $name} {
+        set group top
+    }
     puts $out "cell $group [microns [$inst getBBox] $scale]"
 }
 close $out
