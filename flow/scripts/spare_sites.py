@@ -47,6 +47,21 @@ def inside(x, y, box):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
+def project(x, y, blocks, margin):
+    """Where legalization takes a point that global placement left over a macro or a hard
+    blockage: the nearest point just outside the boxes that hold it, itself outside every box."""
+    holders = [box for box in blocks if inside(x, y, box)]
+    if not holders:
+        return x, y
+    candidates = []
+    for x0, y0, x1, y1 in holders:
+        candidates += [(x0 - margin, y), (x1 + margin, y), (x, y0 - margin), (x, y1 + margin)]
+    free = [point for point in candidates if not any(inside(*point, box) for box in blocks)]
+    if not free:
+        return x, y
+    return min(free, key=lambda point: math.hypot(point[0] - x, point[1] - y))
+
+
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
@@ -178,7 +193,11 @@ def main():
     data = read(sys.argv[1])
     floor = Floor(data)
     core = tuple(int(v) for v in (data["core_x0"], data["core_y0"], data["core_x1"], data["core_y1"]))
-    points = data["cell"]
+    # cells that global placement left over a macro or blockage are covered where legalization takes them
+    margin = int(data["row_height"]) // 2
+    large = [box for box in data["block"] if (box[2] - box[0]) * (box[3] - box[1]) > 4 * margin * margin * 100]
+    points = [project(x, y, large, margin) for x, y in data["cell"]]
+    moved = sum(1 for a, b in zip(points, data["cell"]) if a != b)
     dense = data["dense"]
     radius = data["radius"] * 1000
     dense_radius = data["dense_radius"] * 1000
@@ -219,7 +238,7 @@ def main():
                 for kind, sites in kinds:
                     out.write(f"cell {index} {kind} {x} {y} {orient}\n")
                     x += sites * floor.site
-    print(f"spare_sites: {len(slots)} clusters for {len(points)} cells")
+    print(f"spare_sites: {len(slots)} clusters for {len(points)} cells, {moved} of them taken off a macro or blockage first")
 
 
 if __name__ == "__main__":
