@@ -110,8 +110,13 @@ dict for {index cells} $clusters {
             lappend problems "$kind [expr {$flop ? {is} : {is not}}] dont_touch"
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+                    lappend problems "$kind/[[$iterm getMTerm] getName] is on no supply net"
+                }
+                continue
+            }
             if {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
                 lappend problems "$kind/[[$iterm getMTerm] getName] is not on the cluster's tie"
             }
@@ -328,6 +333,13 @@ if {$level eq "top"} {
         }
         if {![$driver isDoNotTouch] || ![$idle isDoNotTouch]} {
             fail "revision bit $bit: ties are not dont_touch"
+        }
+        foreach inst [list $driver $idle] {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne [$iterm getSigType])} {
+                    fail "revision bit $bit: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+                }
+            }
         }
         if {[string match TIEHI* [[$driver getMaster] getName]]} {
             set value [expr {$value | (1 << $bit)}]

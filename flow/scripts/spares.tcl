@@ -124,6 +124,7 @@ set vt [expr {[info exists ::env(SPARE_VT)] ? $::env(SPARE_VT) : "L"}]
 set clusters 0
 set spares 0
 set kept {}
+set flops {}
 set slots [open $work/slots.txt]
 while {[gets $slots line] >= 0} {
     set words [split $line]
@@ -156,6 +157,8 @@ while {[gets $slots line] >= 0} {
     $inst setPlacementStatus FIRM
     if {![string match flop* $kind]} {
         lappend kept $inst
+    } else {
+        lappend flops $inst
     }
     if {$kind eq "tielo"} {
         [$inst findITerm L] connect $tie_net
@@ -169,9 +172,34 @@ while {[gets $slots line] >= 0} {
 }
 close $slots
 
-# dont_touch goes on once every pin is connected, since the database then refuses a connection
+# dont_touch goes on once every pin is connected, supply pins too, since the database then
+# refuses a connection and global_connect skips the cell. The revision ties are dont_touch
+# from the floorplan on, so the grid's global_connect skipped them: the mark comes off for
+# their supply pins and goes back on.
+dict for {bit insts} $pair_cells {
+    foreach inst $insts {
+        $inst setDoNotTouch 0
+        lappend kept $inst
+    }
+}
+global_connect
 foreach object $kept {
     $object setDoNotTouch 1
 }
-global_connect
+# every spare and revision tie on the supplies
+set cells $flops
+dict for {bit insts} $pair_cells {
+    lappend cells {*}$insts
+}
+foreach object $kept {
+    if {[string match spare_*_lo [$object getName]]} continue
+    lappend cells $object
+}
+foreach inst [lsort -unique $cells] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {POWER GROUND})} {
+            utl::error FLW 959 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+    }
+}
 utl::info FLW 943 "spares: $clusters clusters, $spares cells for $logic logic cells"
