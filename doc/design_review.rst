@@ -270,3 +270,163 @@ came from a reading of the plan before the work, CR-6 to CR-16 from the review o
      - The Power virus section no longer says that an engine starts a block on the cycle after it finishes one;
        it gives the drop rate that the testbench counts.
      - the bench's ``+test=virus`` run
+
+Review of the release 1.3 spare cells and metal-only changes
+------------------------------------------------------------
+
+The architecture plan's section Spare cells and metal-only changes was reviewed against the specification alone,
+by working cases through it: a functional fix of two gates and a flop in the DFE strip at SS, a revision raised
+after an engine-only fix, a hold fix at the top, a used spare flop and the scan checks after it, an engine changed
+in metal only under the top's flat timing, and a rebuild of the released database on another machine. The review
+built and timed nothing; its delays and areas are hand estimates. CR-17 to CR-26 are its findings. CR-27 to CR-31
+are the five faults that a reading of the release 1.3 plan found before the work. CR-32 to CR-34 are faults that
+this release's own runs found. Where the covering run is part of the rehearsal on the release build and has not
+been run yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 7 35 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-17
+     - An engine-only fix is taken into a copy of the released top, which still reads revision 0x01, while the
+       revision can only be raised by a change of the top itself, made on the released top with the old engine.
+       The release would hold two tops, neither with both changes, and the top's GDS with the new engine would not
+       be compared mask by mask with the released one.
+     - high
+     - Open. The changed-engine target (``make eco-engine-into-top``) starts from the released top. For a real
+       fix it must start from the top's fingerprinted metal variant that raises the revision, and compare its GDS
+       with the released top's layer by layer.
+     - open: the rehearsal's revision flip is a scratch variant of its own (issue item 18), not the start of the
+       changed-engine run
+   * - CR-18
+     - A raised revision comes with no RTL change, so the bench on RTL still expects 0x01, the ``rtl`` and
+       ``equiv`` checks see a different ``ID`` read, and the ``[frozen]`` logic table cannot hold at the top.
+     - medium
+     - A revision raise is an RTL change of ``eq_revision``'s ``REVISION`` parameter, with the lock's ``ID``
+       expectation renewed for that release. The rehearsal's flip is judged on layout, decks and frozen only,
+       with logic left out, as the release 1.3 plan says.
+     - open: the revision flip of the rehearsal (not yet run)
+   * - CR-19
+     - A spare ``SDFHx1`` used in a fix has only ``QN`` and no reset; once its ``CLK`` and ``D`` leave the tie,
+       the scan and floorplan checks fail whichever way they count it, and stitching it into a chain would change
+       the chain lengths of all eight engines.
+     - high
+     - A used spare flop stays off the chains; its ``[frozen]`` entry lists it under ``except`` with a reason,
+       and the checks that count spare flops apart must be told of it. The checks do not yet read a list of used
+       spares; a changed database fails them until they do.
+     - open: the rehearsal's cloned flop (issue item 16, not yet run)
+   * - CR-20
+     - A used spare leaves its cluster incomplete, so the spare check fails on the changed database, and the
+       cells that it served no longer have a complete cluster within 10 um; a fix needing two gates of one kind
+       reaches a second, farther cluster.
+     - medium
+     - The cover rules judge the base database. A changed database is judged against the base with its used
+       spares listed (not yet built into the spare check).
+     - open
+   * - CR-21
+     - Two gates and a flop from a cluster 10 um away add about 60 ps at SS (estimate) to a DFE path, against
+       +16.2 ps of engine setup at release 1.2, with no resizing or Vt swap in metal.
+     - high
+     - The trial change of issue item 19 measures the cost of one spare gate on a path within 30 ps of the worst
+       slack; the plan's 30 to 40 ps estimate is replaced by that figure.
+     - open: the trial change (not yet run)
+   * - CR-22
+     - The change stage removes the whole wire of every touched net, so a clock leaf, a reset or a spine net is
+       routed again end to end, which moves every sink's arrival and can change the held upper layers.
+     - high
+     - The stage follows the sign-off tool's notes (the touched nets' wires destroyed and routed again). The
+       masks that change and the clock arrivals of the cloned flop's leaf are recorded for each change; a stage
+       that keeps the existing wire and routes only the new branch is not built.
+     - open: the rehearsal's mask records (not yet run)
+   * - CR-23
+     - An engine change is bounded only by late port arcs, so an earlier output at FF passes the engine's
+       sign-off and fails hold at the top, where the changed-engine target allows no top change.
+     - medium
+     - Flat timing and the paired-view check run on the changed pair (``make eco-engine-into-top``); a top that
+       fails there needs a top patch, which the target does not take yet.
+     - open: the rehearsal's changed engine in the top (not yet run)
+   * - CR-24
+     - The fingerprint hashes the whole database with its wires, so a rebuild that differs by one via is refused,
+       and a relaxed check would compare masks with the rebuild instead of the released masks.
+     - high
+     - The fingerprint is recorded whole and in two parts, base (outline, rows, cells and places, fill, pins) and
+       metal (connections and wires), and a refused database is refused with the part that differs. The change
+       stage starts from the release build itself. Keeping the released database and GDS as delivered files
+       outside the repository is not done.
+     - ``scripts/fingerprint.py`` refused a placement against a note of other fingerprints, naming the base part
+       (this session); the eco stage's own refusal is issue item 10
+   * - CR-25
+     - The 20 um cover of the spine needs about 40 clusters, about 79 um2, against the top's area budget of
+       +2.5% (75 um2 over release 1.2's 3,005.3 um2).
+     - medium
+     - The top's cover uses 18 um, which leaves room for the cells that legalization moves, and needs 42
+       clusters on this release's placement. The budget is measured on the release build and listed if missed.
+     - the release build's area table (release note)
+   * - CR-26
+     - A top hold fix has no delay cell among the spares: the mix is all LVT, with about six weak non-inverting
+       stages a cluster, and 21 engine outputs into ``u_adapt`` would use about four clusters.
+     - medium
+     - No change: the plan's one mix holds at both levels. Top hold fixes in metal are limited to what the
+       cluster gates give, which the integration notes say.
+     - open
+   * - CR-27
+     - Spare flops fail the scan and floorplan checks, CI's engine check and the engine's planted fault that runs
+       the floorplan check, unless those count spares apart.
+     - high
+     - The floorplan check and the scan check count spare flops apart and require every input on a tie cell; a
+       functional flop off its chain still fails them.
+     - CI's engine check on this session's placements (4,982 scan flops, 96 spare flops tied off the chains);
+       the planted faults ``flop_off_chain_floorplan`` and ``flop_off_chain_scan``; the floorplan check failed on
+       a flop taken off its chain (this session, by hand, before the fault entry)
+   * - CR-28
+     - A changed engine's views change the top's place stamp, so the top is placed and routed again, and views
+       written to the default folder overwrite the released ones.
+     - high
+     - ``make eco-engine-into-top`` writes the changed engine's views into ``build/eco/engine_NAME/handoff``,
+       copies the released top's final database into a flow variant of its own and streams only its GDS again;
+       the released top's stamps are never evaluated with the new views.
+     - open: the rehearsal's changed engine in the top (not yet run)
+   * - CR-29
+     - A rehearsal made before the release run proves the flow on a build that the release run then replaces.
+     - medium
+     - The rehearsal runs on the release run's own builds, after it, in its clone, and the change stage refuses
+       any start whose fingerprint is not the release note's.
+     - issue items 14 and 16 (not yet run)
+   * - CR-30
+     - A spare 20 um away costs about 30 to 40 ps at SS in wire (an estimate), against +16.2 ps of engine setup
+       and no Vt swap or resizing in metal.
+     - medium
+     - The engine's strips are covered at 8.5 um at placement (7.70 um at the farthest on this session's
+       placement); the trial change measures the true cost.
+     - the spare check; the trial change (not yet run)
+   * - CR-31
+     - The revision sits only at the top, so an engine fix taken into an unchanged top would still read 0x01.
+     - medium
+     - Every metal-only release raises the revision at the top, whichever level the fix is in (the
+       specification's Layout revision); see CR-17 for what the changed-engine target still lacks.
+     - open, with CR-17
+   * - CR-32
+     - The spare placement stopped at the top: global placement leaves cells over the engines, 42 of them more
+       than 18 um from any free row site.
+     - medium
+     - The cover takes such a cell where legalization will, the nearest point outside the macro or blockage.
+     - this session's top placement (42 clusters, 57 cells taken off an engine first)
+   * - CR-33
+     - ``global_connect`` skips a dont_touch cell, so the spares, marked dont_touch when placed, and the revision
+       ties, marked before the floorplan's grid connects the supplies, had VDD and VSS open.
+     - high
+     - The spare step connects the supplies before it sets dont_touch, lifts the mark from the revision ties for
+       it, and stops on a cell left off a supply; the spare check requires every spare's and tie's supply pins on
+       the supply nets.
+     - the spare check failed on the earlier placement and passes on the new one (this session)
+   * - CR-34
+     - The engine's bench builds the top's RTL around one engine, and its file list lacked ``eq_revision``, so
+       the bench did not build.
+     - low
+     - ``eq_revision`` is in the engine's bench files.
+     - CI's engine function check (bench, coverage and mutants pass)
