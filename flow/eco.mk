@@ -136,3 +136,18 @@ eco-signoff:
 	@mkdir -p build/signoff; rm -f $(ECO_SIGNOFF).status; \
 	signoff run $(ECO_TOML) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF); status=$$?; \
 	echo $$status >$(ECO_SIGNOFF).status; exit $$status
+
+# the rehearsal's patches from a level's released final database and its sign-off's SS
+# extraction (flow/scripts/eco_pick.tcl), written to eco/
+#   make eco-pick ECO_LEVEL=engine|top
+ECO_PICK_SIGNOFF = $(if $(filter top,$(ECO_LEVEL)),$(SIGNOFF_TOP),$(SIGNOFF_ENGINE))
+ECO_PICK_HELD = $(if $(filter top,$(ECO_LEVEL)),M6 M7,M5 M6)
+.PHONY: eco-pick
+eco-pick:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_METAL_CONFIG) \
+	    WORK_HOME=$(CURDIR)/$(ECO_METAL_WORK) NUM_CORES=$(ECO_METAL_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	    ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_pick.tcl \
+	    RUN_LOG_NAME_STEM=7_eco_pick ECO_PICK_DB=$(CURDIR)/$(ECO_START)/6_final.odb \
+	    ECO_PICK_SPEF=$(CURDIR)/$(ECO_PICK_SIGNOFF)/parasitics/SS.spef ECO_PICK_SDC=$(CURDIR)/constraints/$(ECO_DESIGN).sdc \
+	    ECO_PICK_HELD='$(ECO_PICK_HELD)' ECO_PICK_OUT=$(CURDIR)/eco
+	grep -h 'FLW-0980' $(ECO_METAL_WORK)/logs/asap7/$(ECO_DESIGN)/base/7_eco_pick.log

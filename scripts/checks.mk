@@ -8,7 +8,7 @@ FLAT_MODES = func shift bist
 FLAT_CORNERS = SS FF
 FLAT_LOGS ?= build/checks
 
-.PHONY: check-fourstate check-scan check-spares check-targets check-flat check-flat-parasitics check-pair check-boundary \
+.PHONY: check-fourstate check-scan check-spares check-pins check-targets check-flat check-flat-parasitics check-pair check-boundary \
 	boundary-tables power-activity checks signoff
 
 check-fourstate:
@@ -24,6 +24,22 @@ check-spares-%: | build/checks
 	@SPARE_LEVEL=$* openroad -exit -no_init -no_splash scripts/check_spares.tcl >build/checks/spares_$*.log 2>&1; \
 	    status=$$?; grep -h '^FAIL\|^spare check' build/checks/spares_$*.log || \
 	    { echo "spare check $*: FAIL: no verdict, see build/checks/spares_$*.log"; status=1; }; exit $$status
+
+# outline, pins, pin order and macro places of both levels, and the engine's abstract, against
+# release 1.2's (runs/pins-1.2, written by scripts/pin_table.tcl from release 1.2's floorplans)
+PINS_BEFORE = runs/pins-1.2
+check-pins: | build/checks
+	@status=0; mkdir -p build/checks/pins; \
+	for table in engine:$(ENGINE_RESULTS)/6_final.odb top:$(TOP_RESULTS)/6_final.odb; do \
+	    level=$${table%%:*}; db=$${table#*:}; \
+	    PIN_DB=$$db PIN_TABLE=build/checks/pins/$$level.tsv openroad -exit -no_init -no_splash scripts/pin_table.tcl \
+	        >build/checks/pins/$$level.log 2>&1 || { echo "pins $$level: FAIL, no table, see build/checks/pins/$$level.log"; status=1; continue; }; \
+	    python3 scripts/compare_pins.py $$level $(PINS_BEFORE)/$$level.tsv build/checks/pins/$$level.tsv || status=1; \
+	done; \
+	PIN_LEF=$(ENGINE_RESULTS)/eq_engine.lef PIN_TABLE=build/checks/pins/abstract.tsv openroad -exit -no_init -no_splash \
+	    scripts/pin_table.tcl >build/checks/pins/abstract.log 2>&1 || { echo "pins abstract: FAIL, no table"; status=1; }; \
+	python3 scripts/compare_pins.py engine-abstract $(PINS_BEFORE)/engine.tsv build/checks/pins/abstract.tsv --pins-only || status=1; \
+	exit $$status
 
 check-targets:
 	ENGINE_SIGNOFF=$(SIGNOFF_ENGINE) TOP_SIGNOFF=$(SIGNOFF_TOP) python3 scripts/check_targets.py
@@ -118,7 +134,7 @@ build/checks:
 
 checks:
 	@status=0; \
-	for check in check-fourstate check-scan check-spares power-activity check-targets check-flat check-pair check-boundary; do \
+	for check in check-fourstate check-scan check-spares check-pins power-activity check-targets check-flat check-pair check-boundary; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -6,7 +6,9 @@
 #
 # A patch line is "connect INSTANCE PIN TARGET", where TARGET is net:NAME (an
 # existing net), pin:INSTANCE/PIN (the net on that pin) or new:NAME (a net that
-# the patch creates). Lines starting with # are comments.
+# the patch creates), or "disconnect INSTANCE PIN". Names are as the database
+# holds them, escaped brackets included; words are split at white space only.
+# Lines starting with # are comments.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -46,10 +48,33 @@ foreach line $lines {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
-    if {[llength $line] != 4 || [lindex $line 0] ne "connect"} {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "disconnect" && [llength $words] == 3} {
+        set iterm [find_iterm [lindex $words 1] [lindex $words 2]]
+        set old [$iterm getNet]
+        if {$old eq "NULL"} {
+            utl::error FLW 947 "eco metal: [lindex $words 1]/[lindex $words 2] is on no net"
+        }
+        set marked {}
+        foreach object [list [$iterm getInst] $old] {
+            if {[$object isDoNotTouch]} {
+                $object setDoNotTouch 0
+                lappend marked $object
+            }
+        }
+        $iterm disconnect
+        foreach object $marked {
+            $object setDoNotTouch 1
+        }
+        lappend touched [$old getName]
+        incr changes
+        utl::info FLW 949 "eco metal: [lindex $words 1]/[lindex $words 2] off [$old getName]"
+        continue
+    }
+    if {[llength $words] != 4 || [lindex $words 0] ne "connect"} {
         utl::error FLW 948 "eco metal: cannot read '$line'"
     }
-    lassign $line - instance pin target
+    lassign $words - instance pin target
     set iterm [find_iterm $instance $pin]
     if {[regexp {^net:(.+)$} $target -> name]} {
         set net [$block findNet $name]
