@@ -436,6 +436,51 @@ Through the views the top's analysis times every path that crosses an engine's p
 (scripts/check_boundary.tcl and .py) holds each such path, read through the views, against flat timing of both
 final netlists with signoff's parasitics. Its figures are under Open items.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 both levels carry spare clusters and the top a layout revision in ``ID[15:8]`` (the
+specification, sections Spare cells and Layout revision), so that a fix found after the base layers are made can be
+done in metal alone. Every spare's name begins with ``spare_``; a cluster ``spare_NNN`` holds ``inv``, ``buf``,
+``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``flop0``, ``flop1``, and the
+ties ``tielo`` and ``tiehi``; every input is on the cluster's net ``spare_NNN_lo``. The revision's ties are
+``u_csr.u_revision.g_bit[N].g_high.u_high`` (or ``g_low.u_low``) for the tie that drives bit N, with the other tie
+of the pair beside it. The counts and distances of the release build are in the release note.
+
+A metal-only change goes through four steps. Each writes into folders of its own and leaves the released build as
+it is.
+
+1. Write the patch, ``eco/NAME.patch``: one line per pin, ``connect INSTANCE PIN TARGET`` with TARGET
+   ``net:NET``, ``pin:INSTANCE/PIN`` (the net on that pin) or ``new:NET`` (a net the patch creates), or
+   ``disconnect INSTANCE PIN``; names as the database holds them, escaped brackets included. A spare's input
+   leaves the tie when it is connected elsewhere; outputs start open. A used spare flop needs ``D`` and ``CLK``
+   (from the leaf net of the registers it joins); its ``SE`` and ``SI`` may stay tied, and its output is ``QN``.
+   ``make eco-pick ECO_LEVEL=engine|top`` writes the rehearsal's patches from the released level, as an example.
+2. Run the stage: ``make eco-metal ECO_LEVEL=engine|top ECO_PATCH=eco/NAME.patch``. It refuses a start whose
+   fingerprint is not the release note's (``scripts/fingerprint.py``, whole and by part), applies the patch to a
+   copy of the released final database as the flow variant NAME, removes the touched nets' wires, routes them again
+   (incremental global route, then detailed route, retried up to twice on ``ERROR DRT-1231``, each retry in
+   ``eco_metal_retries.txt``), writes the report and the GDS, and compares every GDS layer with the released one
+   (``masks.txt``); a change of a base layer fails the stage. It runs on four pinned threads and restarts from the
+   step whose inputs changed.
+3. Sign off the change with its own configuration, ``signoff/eco/NAME.toml``: it includes the level's
+   configuration, points its folder variable at the variant, and has a ``[frozen]`` table against the released
+   final database that keeps base layers, ports, pins, pin order and outline, and logic and clock tree where the
+   change keeps the function; an added flop is listed under ``except`` with its reason. ``make eco-signoff
+   ECO_TOML=signoff/eco/NAME.toml`` runs it into ``build/signoff/eco.NAME``.
+4. For an engine change, take the changed engine into the unchanged top: ``make eco-engine-into-top
+   ENGINE_VARIANT=NAME``. It writes the changed engine's abstract (which must equal the released one) and its views
+   into ``build/eco/engine_NAME/handoff``, copies the released top's final database into the top's flow variant
+   ``engine_NAME``, streams its GDS again with the changed engine's GDS, signs off that top with
+   ``signoff/eco/engine_NAME.toml`` and the new views, and runs flat timing and the paired-view check on the pair.
+   The released top's stamps, views and parasitics are not touched. Every metal-only release also raises the
+   revision at the top, which is a change of the top of its own and an RTL change of ``eq_revision``'s parameter
+   with its bench expectation; the target does not yet start from that top (design review, CR-17).
+
+Limits of the spares: the mix is all LVT x1 cells and two ``SDFHx1`` a cluster, with no delay cell, so a hold fix
+at the top has only the gates' own delay; a metal change can neither resize nor swap a flavour; and a used spare
+leaves its cluster incomplete, which the spare check reports against the changed database (CR-20).
+
 
 Open items
 ----------
