@@ -56,6 +56,7 @@ $(ECO_OUT)/6_1_fill.odb: $(ECO_STAMPS)/start $(ECO_STAMPS)/patch
 	rm -rf $(ECO_OUT) $(ECO_METAL_LOGS); mkdir -p $(ECO_OUT) $(ECO_METAL_LOGS)
 	cp $(ECO_START)/6_final.sdc $(ECO_OUT)/6_1_fill.sdc
 	cp $(ECO_START)/6_final.sdc $(ECO_OUT)/6_final.sdc
+	cp $(ECO_START)/1_2_yosys.v $(ECO_START)/1_2_yosys.sdc $(ECO_OUT)/
 	echo "start $(ECO_START)/6_final.odb, patch $(ECO_PATCH), $(ECO_METAL_CORES) threads" >$(ECO_OUT)/eco_metal_retries.txt
 	$(call eco_route,6_0_eco_metal) || { $(call eco_retry,6_0_eco_metal,6_0_eco_metal_retry) || \
 	    { $(call eco_retry,6_0_eco_metal_retry,6_0_eco_metal_retry2); }; }
@@ -111,7 +112,7 @@ eco-engine-into-top:
 	$(MAKE) --no-print-directory $(INTO_HANDOFF) $(HANDOFF_ENGINE_VIEWS:$(HANDOFF_ENGINE_DIR)/%=$(INTO_VIEWS)/%) \
 	    $(INTO_VIEWS)/view_check.txt
 	rm -rf $(INTO_TOP); mkdir -p $(INTO_TOP)
-	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_1_fill.odb 6_1_fill.sdc) $(INTO_TOP)/
+	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_1_fill.odb 6_1_fill.sdc 1_2_yosys.v 1_2_yosys.sdc) $(INTO_TOP)/
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
 	    FLOW_VARIANT=$(INTO_NAME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	    ENGINE_VIEWS=$(abspath $(INTO_VIEWS)) do-gds
@@ -126,15 +127,19 @@ eco-engine-into-top:
 	    PAIR_VIEWS=$(INTO_VIEWS) PAIR_LOGS=$(INTO_OUT)/checks || status=1; \
 	exit $$status
 
-# a change's sign-off, its own configuration (signoff/eco/NAME.toml), into build/signoff/eco.NAME,
-# the exit code kept beside it
+# a change's sign-off, its own configuration (signoff/eco/NAME.toml, NAME the variant), on the
+# variant's folder, into build/signoff/eco.NAME, the exit code kept beside it
+#   make eco-signoff ECO_LEVEL=engine|top ECO_TOML=signoff/eco/NAME.toml
 ECO_TOML ?=
-ECO_SIGNOFF = build/signoff/eco.$(basename $(notdir $(ECO_TOML)))
+ECO_SIGNOFF_VARIANT = $(basename $(notdir $(ECO_TOML)))
+ECO_SIGNOFF = build/signoff/eco.$(ECO_SIGNOFF_VARIANT)
+ECO_SIGNOFF_DEFINES = $(if $(filter top,$(ECO_LEVEL)),-D top=$(TOP_WORK)/results/asap7/leshan_eq/$(ECO_SIGNOFF_VARIANT) \
+    -D engine=$(ENGINE_VIEWS),-D engine=$(ENGINE_WORK)/results/asap7/eq_engine/$(ECO_SIGNOFF_VARIANT))
 .PHONY: eco-signoff
 eco-signoff:
 	@test -f "$(ECO_TOML)" || { echo "eco-signoff: no configuration '$(ECO_TOML)'"; exit 1; }
 	@mkdir -p build/signoff; rm -f $(ECO_SIGNOFF).status; \
-	signoff run $(ECO_TOML) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF); status=$$?; \
+	signoff run $(ECO_TOML) $(ECO_SIGNOFF_DEFINES) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF); status=$$?; \
 	echo $$status >$(ECO_SIGNOFF).status; exit $$status
 
 # the rehearsal's patches from a level's released final database and its sign-off's SS

@@ -1,0 +1,11 @@
+# Sign-off of the rehearsal's metal-only change of the engine (eco/eq_engine_rehearsal.patch, written by
+# make eco-pick, applied by make eco-metal): the engine's own configuration and limits, judged on the
+# change's flow variant, with [frozen] against the released final database. The change keeps the function:
+# a register cloned onto a spare flop and a net rebuffered with a spare buffer.
+# make eco-signoff gives -D engine=build/eq_engine/results/asap7/eq_engine/eq_engine_rehearsal; the
+# variant holds a copy of the released synthesis netlist, the one that equiv compares with.
+include = "signoff/eq_engine.toml"
+
+[frozen]
+start = "build/eq_engine/results/asap7/eq_engine/base/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
