@@ -100,6 +100,31 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Cells that the tree's hooks put at fixed places later are covered where they will be:
+# each SRAM's clock buffer west of the SRAM's keep-out at the clock pin's height, and the
+# clock port's root buffer at the port (flow/eq_engine/after_cts.tcl). Without them an
+# SRAM buffer lay 21.9 um from the nearest cluster in make-signoff-8's engine.
+if {[info exists ::env(ENGINE_SRAM_HALO_X)]} {
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ne "clk"} continue
+            set pin [$iterm getBBox]
+            set x [expr {[[$inst getBBox] xMin] - round(($::env(ENGINE_SRAM_HALO_X) + 1.0) * $dbu)}]
+            set y [expr {min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - round(0.54 * $dbu))}]
+            puts $out "cell $x $y"
+            incr logic
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "CLOCK" && [$bterm getName] ni {clk ring_clk}} continue
+        set box [$bterm getBBox]
+        puts $out "cell [expr {max([$core xMin], ([$box xMin] + [$box xMax]) / 2)}] [$core yMin]"
+        incr logic
+    }
+}
+
 # a strip is the box of its unit's registers, 2nd to 98th percentile, 3 um wider
 proc percentile {values fraction} {
     set sorted [lsort -integer $values]
