@@ -232,21 +232,26 @@ if {$design eq "eq_engine"} {
     set paths [find_timing_paths -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 \
         -slack_max [expr {$worst + 30.0}]]
     utl::info FLW 980 [format "eco pick %s trial: %d paths within 30 ps of the worst setup slack, %.1f ps" $design [llength $paths] $worst]
+    # a register's data pin first, the database's names with their brackets escaped; a macro pin
+    # only where no register endpoint is near the worst slack
     set trial ""
-    foreach path $paths {
-        set end [get_property $path endpoint]
-        set pin_name [get_full_name $end]
-        set cut [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
-        if {$inst eq "NULL"} {
-            utl::info FLW 980 "eco pick trial: endpoint $pin_name is not an instance pin"
-            continue
+    foreach pass {register any} {
+        foreach path $paths {
+            set pin_name [regsub -all {([][])} [get_full_name [get_property $path endpoint]] {\\\1}]
+            set cut [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::info FLW 980 "eco pick trial: endpoint $pin_name is not an instance pin"
+                continue
+            }
+            if {$pass eq "register" && [[$inst getMaster] isBlock]} continue
+            set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
+            lassign [nearest buf [centre $inst] $used] buffer buffer_distance
+            set trial [list $iterm $buffer $buffer_distance [get_property $path slack]]
+            break
         }
-        set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] isDoNotTouch]} continue
-        lassign [nearest buf [centre $inst] $used] buffer buffer_distance
-        set trial [list $iterm $buffer $buffer_distance [get_property $path slack]]
-        break
+        if {$trial ne ""} break
     }
     if {$trial eq ""} {
         utl::error FLW 981 "eco pick: no path for the trial"
