@@ -45,6 +45,10 @@ proc distance {a b} {
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+# a pin as a patch line names it: instance, then pin
+proc patch_pin {iterm} {
+    return "[[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+}
 proc slack {iterm kind} {
     set pin [get_pins -quiet [pin_name $iterm]]
     if {$pin eq ""} {
@@ -148,7 +152,7 @@ lappend patch "connect [$spare getName] D pin:[$best getName]/D"
 lappend patch "connect [$spare getName] CLK pin:[$best getName]/CLK"
 lappend patch "connect [$spare getName] QN new:$clone_net"
 foreach entry $moved {
-    lappend patch "connect [pin_name [lindex $entry 1]] net:$clone_net"
+    lappend patch "connect [patch_pin [lindex $entry 1]] net:$clone_net"
 }
 utl::info FLW 980 [format "eco pick %s clone: %s, %d loads, worst load slack %.1f ps setup, %.1f ps hold; spare %s %.2f um away" \
     $design [$best getName] [llength $best_loads] \
@@ -215,7 +219,7 @@ lappend patch "# rebuffer of [$net getName] ([llength $loads] loads, wires on [j
 lappend patch "connect [$buffer getName] A pin:[pin_name $driver]"
 lappend patch "connect [$buffer getName] Y new:$buffer_net"
 foreach entry $moved {
-    lappend patch "connect [pin_name [lindex $entry 1]] net:$buffer_net"
+    lappend patch "connect [patch_pin [lindex $entry 1]] net:$buffer_net"
 }
 utl::info FLW 980 [format "eco pick %s rebuffer: %s, %d loads on %s, spare %s %.2f um from the driver" \
     $design [$net getName] [llength $loads] [join $layers {, }] [$buffer getName] [um $buffer_distance]]
@@ -265,7 +269,7 @@ if {$design eq "eq_engine"} {
         [pin_name $iterm] $path_slack $worst [$buffer getName] [um $buffer_distance]]
     puts $channel "connect [$buffer getName] A net:[$net getName]"
     puts $channel "connect [$buffer getName] Y new:$trial_net"
-    puts $channel "connect [pin_name $iterm] net:$trial_net"
+    puts $channel "connect [patch_pin $iterm] net:$trial_net"
     close $channel
     utl::info FLW 980 [format "eco pick %s trial: %s, setup slack %.1f ps at SS (worst %.1f ps), spare %s %.2f um away" \
         $design [pin_name $iterm] $path_slack $worst [$buffer getName] [um $buffer_distance]]
