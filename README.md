@@ -19,6 +19,34 @@ doc/ir/leshan_eq_*_signoff-14.png are the per-rail IR maps at the virus load of 
 scripts/check_targets.py (check-targets-8) from signoff's voltage files of eq_engine-signoff-13 and
 leshan_eq-signoff-14; the older maps in doc/ir are named with their runs.
 
+## Release 1.3 (spare cells, metal-programmable revision, metal-only change flow): in progress, not released
+
+Release 1.3 adds spare cells at both levels and a layout revision in `ID[15:8]` that a metal-only change can raise
+(doc/specification.rst, sections Spare cells and Layout revision; doc/integration.rst, section Spare cells and
+metal-only changes), and the scripted metal-only change flow (`make eco-pick`, `eco-metal`, `eco-signoff`,
+`eco-engine-into-top` in flow/eco.mk). Its base is not yet built by a passing release run, so **release 1.2 stays
+the release** (below). What this work holds, and what it does not:
+
+- Closed in the design: the spare clusters (flow/scripts/spares.tcl, the cover in flow/scripts/spare_sites.py), the
+  revision's sixteen kept tie cells (rtl/eq_revision.sv, the RTL change with the plan's section Spare cells and
+  metal-only changes as its reason), `make check-spares` (count, mix, distances, supplies, as placed, revision
+  pairs; in `make checks`, CI's engine check and a planted fault), the scan and floorplan checks counting spare
+  flops apart (with a planted fault of a functional flop off its chain), `make check-pins` against release 1.2's pin
+  tables (runs/pins-1.2), and the review of the plan (doc/design_review.rst, CR-17 to CR-34).
+- The candidate build make-signoff-8 (runs/make-signoff-8.rst, from a0e4487) is **not signed off**: its engine's
+  sign-off fails `faults`, because the spare check fails on its final database (one clock buffer that the tree hook
+  places, `clkbuf_sram_0`, lies 21.90 um from a cluster against 20 um). The cover's fix is f96131d (the hook's places
+  are covered; 14.71 um at the farthest after the tree on a dev build); the release run must be made again from a
+  commit that holds it. Every other engine check passed, and the engine meets its budgets (setup +20.1 ps, hold
+  +3.87 ps at FF, 1,458 hold buffers, 5,100.2 um2).
+- The change flow was tried on make-signoff-8's engine, which is not a release build, so this is not the
+  rehearsal of the issue (runs/eco-engine-1.rst): the stage ran, refused a different database by its
+  fingerprint, kept every base layer (and the base fingerprint) unchanged, and changed M5 and M6 as well (the upper
+  layers are a goal, missed at this first attempt).
+- Open: the release run and `--release` at both levels, the rehearsal on the release build (both levels' changes,
+  the changed engine in the top, the revision flip, the trial's cost), the budgets of the top (below), and a CI run
+  alone (ci-rehearsal-15 took 22.6 minutes beside a build).
+
 ## Status: release 1.2 is the signed-off release (SIGNOFF PASS at both levels in make-signoff-7 and under `--release`); one project check, check-boundary, fails as a listed miss; release 1.1 is superseded
 
 Release 1.2 (doc/release_1.2.rst) is built by make-signoff-7 (runs/make-signoff-7.rst): one `make -j6 signoff
@@ -150,7 +178,9 @@ ps; both list `VDD` and `VSS` as signal pins.
 
 The RTL is frozen as of commit 6cd3f81, its last change, with the first full pass. An RTL change from here needs a reason from a report, a
 review or a failing test, named in its commit (Leshan-EQ specification, section RTL freeze). The one change made with
-the freeze, an assertion in eq_acc that now waits for a first reset, came from the top's gate-level runs.
+the freeze, an assertion in eq_acc that now waits for a first reset, came from the top's gate-level runs. Release
+1.3's revision (rtl/eq_revision.sv, instantiated in eq_csr) has the architecture plan's section Spare cells and
+metal-only changes as its reason; `ID` reads as before.
 
 ## Building and testing
 
@@ -166,8 +196,10 @@ clean clone of ebae17c passed in 29.9 minutes at three cores, beside a top build
 sign-off at four (ci-rehearsal-12), and a clean clone of d2afe34, whose top placement reads the engine's early
 views through the hook, in 25.6 minutes at three cores beside a top sign-off at eight (ci-rehearsal-13). A clean
 clone of ddd4ce3 (make signoff's new targets, the renewed record) passed in 31.6 minutes at three cores, beside
-the top's release run and `make handoff` (ci-rehearsal-14); later commits change documents, records and two
-scripts that CI does not run.
+the top's release run and `make handoff` (ci-rehearsal-14). With the spare cells, the revision and the spare check
+in CI's engine check, a clean clone of f0e90de passed in 22.6 minutes with `NUM_CORES=3`, beside a release build's
+engine route at eight threads (ci-rehearsal-15); a run alone has not been made since, and later commits change
+the change flow's scripts, records and documents, and the spare cover (which CI's placement runs).
 
 | target | what it does |
 |---|---|
@@ -176,7 +208,8 @@ scripts that CI does not run.
 | `make top-finish` | top to GDS against the engine's delivered views (built first from the routed engine with signoff's extraction, and checked), with the same ECO |
 | `make top-eco` | the top's three ECO stages alone, from its routed database (5_3_fillcell.odb), when only they changed; the slew and hold ECO runs again, up to twice, if the router stops on DRT-1231 |
 | `make top-place`, `top-check` | top through placement, floorplan check with the spine wire count |
-| `make checks` | four-state reset simulation, scan shift simulation, the power virus against the workload (whole block and one engine), flat timing, targets that sign-off does not measure, the top with both engine views of a corner (check-pair), the top's analysis against flat timing through the engine pins (check-boundary) |
+| `make checks` | four-state reset simulation, scan shift simulation, the spare check of both levels (check-spares), outline, pins and pin order against release 1.2 (check-pins), the power virus against the workload (whole block and one engine), flat timing, targets that sign-off does not measure, the top with both engine views of a corner (check-pair), the top's analysis against flat timing through the engine pins (check-boundary) |
+| `make eco-pick`, `eco-metal`, `eco-signoff`, `eco-engine-into-top` | the metal-only change flow on a released level: patches from the released database, the stage that applies a patch as a flow variant (fingerprint check, incremental route with the DRT-1231 retry, report, GDS, mask comparison), the change's own sign-off, and a changed engine in a copy of the released top (doc/integration.rst, section Spare cells and metal-only changes) |
 | `make handoff` | the hand-off views of both levels and their check (see above); `-j9` runs the eighteen timing sessions side by side |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the checks; under `make -j6` the engine's sign-off runs beside the top's build on `SIGNOFF_ENGINE_CORES` cores, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv (make-signoff-7 ran `make -j6 signoff NUM_CORES=12 SIGNOFF_ENGINE_CORES=3 SIGNOFF_ARGS=--record`) |
 
