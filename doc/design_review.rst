@@ -342,7 +342,10 @@ been run yet, the row says so.
      - The stage follows the sign-off tool's notes (the touched nets' wires destroyed and routed again). The
        masks that change and the clock arrivals of the cloned flop's leaf are recorded for each change; a stage
        that keeps the existing wire and routes only the new branch is not built.
-     - open: the rehearsal's mask records (not yet run)
+     - eco-engine-1 (the flow tried on make-signoff-8's engine, not a release build): base layers unchanged,
+       M5 and M6 changed across half the engine, as the router cleared 358 markers by moving neighbours; the
+       second attempt (the held nets made special in a scratch session from the DEF, as the sign-off tool's
+       notes describe) is not built; open
    * - CR-23
      - An engine change is bounded only by late port arcs, so an earlier output at FF passes the engine's
        sign-off and fails hold at the top, where the changed-engine target allows no top change.
@@ -358,8 +361,9 @@ been run yet, the row says so.
        metal (connections and wires), and a refused database is refused with the part that differs. The change
        stage starts from the release build itself. Keeping the released database and GDS as delivered files
        outside the repository is not done.
-     - ``scripts/fingerprint.py`` refused a placement against a note of other fingerprints, naming the base part
-       (this session); the eco stage's own refusal is issue item 10
+     - ``scripts/fingerprint.py`` refused a placement against a note of other fingerprints, naming the base part;
+       the stage refused the changed engine as a start, naming the metal part (eco-engine-1); a rebuild on
+       another machine has not been compared
    * - CR-25
      - The 20 um cover of the spine needs about 40 clusters, about 79 um2, against the top's area budget of
        +2.5% (75 um2 over release 1.2's 3,005.3 um2).
