@@ -156,3 +156,16 @@ eco-pick:
 	    ECO_PICK_SPEF=$(CURDIR)/$(ECO_PICK_SIGNOFF)/parasitics/SS.spef ECO_PICK_SDC=$(CURDIR)/constraints/$(ECO_DESIGN).sdc \
 	    ECO_PICK_HELD='$(ECO_PICK_HELD)' ECO_PICK_OUT=$(CURDIR)/eco
 	grep -h 'FLW-0980' $(ECO_METAL_WORK)/logs/asap7/$(ECO_DESIGN)/base/7_eco_pick.log
+
+# setup and hold at SS and FF of the cells that a change used (flow/scripts/eco_timing.tcl), on the variant
+# with its sign-off's extraction:  make eco-timing ECO_LEVEL=engine ECO_PATCH=eco/NAME.patch ECO_TIMING_CELLS='...'
+ECO_TIMING_CELLS ?=
+.PHONY: eco-timing
+eco-timing:
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO_METAL_CONFIG) \
+	    WORK_HOME=$(CURDIR)/$(ECO_METAL_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_METAL_CORES) \
+	    DONT_USE_CELLS='$(DONT_USE_CELLS)' ENGINE_VIEWS=$(abspath $(ENGINE_VIEWS)) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=7_eco_timing \
+	    ECO_TIMING_DB=$(CURDIR)/$(ECO_OUT)/6_final.odb ECO_TIMING_SIGNOFF=$(CURDIR)/build/signoff/eco.$(ECO_VARIANT) \
+	    ECO_TIMING_SDC=$(CURDIR)/constraints/$(ECO_DESIGN).sdc ECO_TIMING_CELLS='$(ECO_TIMING_CELLS)'
+	grep -h 'FLW-0990' $(ECO_METAL_LOGS)/7_eco_timing.log
