@@ -83,6 +83,13 @@ The change's sign-off
 - record fails: runs/signoff.csv has no row for eq_engine_rehearsal. A change's first sign-off needs
   ``SIGNOFF_ARGS=--record`` and the rows committed.
 
-Not done in this trial: the cloned flop's setup and hold at SS and FF were not read out apart from the level's
-worst slack; the trial patch (eco/eq_engine_trial.patch) was routed in the same way but its timing was not read
+The used spares' timing, ``make eco-timing`` (flow/scripts/eco_timing.tcl) on the variant with the change's own
+extraction, the worst path through the cell's data inputs and through its output::
+
+   spare_011_flop0 SS: through its inputs setup 423.4 ps, hold 116.7 ps; through its output setup 564.0 ps, hold 122.2 ps
+   spare_011_flop0 FF: through its inputs setup 690.5 ps, hold 51.2 ps; through its output setup 724.1 ps, hold 35.0 ps
+   spare_035_buf SS: setup 232.7 ps, hold 301.0 ps
+   spare_035_buf FF: setup 597.4 ps, hold 139.1 ps
+
+Not done in this trial: the trial patch (eco/eq_engine_trial.patch) was routed in the same way but its timing was not read
 before the end of the session (see the run table).
