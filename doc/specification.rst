@@ -567,3 +567,56 @@ top's own cells              20.06         34.46        1.718
 The eight engines lie between 1.206 and 1.251. The post-processor, the accumulators and the readout still draw
 less than in the workload, since the virus's windows and gradients repeat from block to block while the workload's
 random data vary them and keep the accumulator fields near zero. The clock tree draws the same in both runs.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a fix found after the base layers are made can be done in metal alone. The
+spares come in clusters of one mix, and every spare's name begins with ``spare_``:
+
+==================  ======================================  =====
+kind                cell                                    count
+==================  ======================================  =====
+inverter            ``INVx1``                               1
+buffer              ``BUFx2``                               1
+NAND2, NOR2         ``NAND2x1``, ``NOR2x1``                 1 each
+AOI21, OAI21        ``AOI21x1``, ``OAI21x1``                1 each
+AOI22, OAI22        ``AOI22x1``, ``OAI22x1``                1 each
+XOR2, XNOR2         ``XOR2x1``, ``XNOR2x1``                 1 each
+flip-flop           ``SDFHx1``, the registers' scan flop    2
+ties                ``TIELOx1``, ``TIEHIx1``                1 each
+==================  ======================================  =====
+
+All spares are LVT, the registers' flavour, so that a spare in a fix is as fast as the cells around it. A cluster
+takes two rows of 4.16 um. Every input of a cluster is tied to its ``TIELOx1``, every output is left open, and the
+``TIEHIx1`` stays free as a source of logic 1 for a change. The flops' clock, scan enable and scan input are tied
+with the rest, so they are off the clock tree and on no scan chain.
+
+The clusters are placed after global placement (``flow/scripts/spares.tcl``), where the placed logic needs them:
+every standard cell of a level's own logic lies within 20 um of a complete cluster, and within 10 um in the engine's
+DFE and accumulator strips, where the two fixed loops leave the least slack. A strip is the box of its unit's
+registers, from the 2nd to the 98th percentile in each direction. The placement covers 16 um and 8.5 um, which leaves
+room for the cells that legalization, the clock tree and the repairs move or add later. At least 1% of each level's
+placed cells are spares (ties not counted). At the top the clusters follow the spine's logic, and none lies under
+an engine, since the spine's rows stop short of the engines. The cover also takes the places where the tree's hooks put cells later (each
+SRAM's clock buffer west of its keep-out, the clock port's root buffer), and the cells that global placement leaves
+over a macro or blockage where legalization will take them. On make-signoff-8's placements (a release 1.3
+candidate) the engine has 48 clusters (576 spares, 1.54% of its placed cells at sign-off) and the top 43 (602
+cells with their ties).
+
+Gates and ties are placed fixed and marked dont_touch, so that no repair moves, sizes or removes them. The flops are
+fixed but not dont_touch, because the clock tree builder stops on a dont_touch flop. The tie nets are dont_touch,
+so that no repair buffers them. ``make check-spares`` measures the count, the mix and the distances on each level's
+final database, and compares every spare's cell, place and orientation with the placement's. The scan and floorplan
+checks count spare flops apart and require each of their inputs to be on a tie cell.
+
+Layout revision
+~~~~~~~~~~~~~~~
+
+``ID[15:8]`` is the layout revision. Each of its bits is driven by a tie cell of its own in ``eq_revision``, with
+the opposite tie cell placed beside it in the same row and left unconnected: ``u_high`` (``TIEHIx1``) and
+``u_low`` (``TIELOx1``) of ``u_csr.u_revision.g_bit[N]``. A metal-only change raises the revision by moving a bit's
+connection from one cell of its pair to the other. The revision exists only at the top, so every metal-only
+release raises it there, whichever level the fix is in. The ties are the LVT flavour, which the floorplan's
+tie-fanout repair leaves alone, and they are marked dont_touch before the floorplan's dead-logic sweep, which
+would otherwise remove the unconnected cell of each pair. Release 1.3 reads 0x01.
