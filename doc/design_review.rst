@@ -334,7 +334,8 @@ been run yet, the row says so.
      - high
      - The trial change of issue item 19 measures the cost of one spare gate on a path within 30 ps of the worst
        slack; the plan's 30 to 40 ps estimate is replaced by that figure.
-     - open: the trial change (not yet run)
+     - eco-engine-1's trial on make-signoff-8's engine: one spare ``BUFx2`` 4.91 um away cost 17.5 ps at SS
+       (20.1 to 2.6 ps); two gates and a flop are not measured; open for the release build
    * - CR-22
      - The change stage removes the whole wire of every touched net, so a clock leaf, a reset or a spine net is
        routed again end to end, which moves every sink's arrival and can change the held upper layers.

@@ -91,5 +91,21 @@ extraction, the worst path through the cell's data inputs and through its output
    spare_035_buf SS: setup 232.7 ps, hold 301.0 ps
    spare_035_buf FF: setup 597.4 ps, hold 139.1 ps
 
-Not done in this trial: the trial patch (eco/eq_engine_trial.patch) was routed in the same way but its timing was not read
-before the end of the session (see the run table).
+The trial (issue item 19)
+-------------------------
+
+``make eco-metal ECO_LEVEL=engine ECO_PATCH=eco/eq_engine_trial.patch`` (22:44 to 23:33, 4 threads): 3
+connections changed, 3 nets routed again (``_05682_``, the new net, ``spare_002_lo``); markers 338, 329, 331, 6,
+0; no DRT-1231; base layers unchanged, and M1 to M6 changed (M2 3,425 shapes, M5 489, M6 42), as large as the
+rehearsal's with 20 connections. So the spread of the first change comes from the router's first pass over the
+routed database (about 330 spacing markers on M1 and M2 that it finds and clears before any new net), not from the
+change itself. Then ``signoff run signoff/eq_engine.toml --only parasitics`` on the variant (PASS) and
+``make eco-timing ECO_TIMING_CELLS=spare_002_buf``::
+
+   spare_002_buf SS: through its inputs setup 2.6 ps, hold 399.8 ps
+   spare_002_buf FF: through its inputs setup 368.6 ps, hold 237.3 ps
+
+The endpoint ``u_acc.acc_rd_data[4]`` D had 20.1 ps of setup slack at SS before (the pick, on the base's SS
+extraction) and 2.6 ps through the spare buffer after its route, so one spare ``BUFx2`` from the nearest cluster,
+4.91 um away, cost 17.5 ps at SS on that path. That is a buffer stage and its detour at about 5 um, against the
+plan's estimate of 30 to 40 ps for a spare 20 um away; it was measured on a candidate build, not on the release.

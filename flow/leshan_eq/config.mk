@@ -66,14 +66,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# Spare clusters after global placement, where the spine's logic is: every logic
-# cell within 20 um of one, with 2 um of that kept for the cells that legalization,
-# the tree and the repairs move or add. Rows stop short of the engines, so no
-# cluster lies under one. 16 clusters are 1% of the placed cells. The revision's
-# tie pairs are placed in the same step.
+# Spare clusters after global placement over the whole spine: every row site within
+# 18 um of one (SPARE_COVER_ROWS, a staggered lattice), so that every cell, the ones
+# that the tree and the repairs add later too, lies within 20 um. Covering the placed
+# logic alone left six cells over 20 um away in make-signoff-8, the farthest a hold
+# buffer at 20.42 um. Rows stop short of the engines, so no cluster lies under one.
+# 16 clusters are 1% of the placed cells. The revision's tie pairs are placed in the
+# same step.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export SPARE_RADIUS = 18
 export SPARE_DENSE_RADIUS = 18
+export SPARE_COVER_ROWS = 1
 export SPARE_MIN_CLUSTERS = 16
 export SCAN_CHAINS = 32 clk 33 clk 34 clk 35 clk 36 ring_clk
 export SCAN_PLAIN_REGEX = (^|\.)(stage1|sync_out)(\\?\[\d+\\?\])?\$$|^u_dft_ctrl\.

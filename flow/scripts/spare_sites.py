@@ -189,6 +189,64 @@ def cover(points, radii, floor, core, step, given):
     return slots
 
 
+def lattice(points, radii, floor):
+    """Cluster centres on a staggered lattice over the points' box: the fewest that cover every
+    point, over one to six lattice rows, each row's pitch the largest that still covers."""
+    x0 = min(x for x, _ in points)
+    x1 = max(x for x, _ in points)
+    y0 = min(y for _, y in points)
+    y1 = max(y for _, y in points)
+    half_w = floor.width // 2
+    half_h = floor.height
+    sample = points[::3]
+    sample_radii = radii[::3]
+
+    def centres(rows, pitch):
+        result = []
+        for k in range(rows):
+            cy = y0 + (y1 - y0) * (2 * k + 1) // (2 * rows)
+            offset = (pitch // 2) if k % 2 else 0
+            cx = x0 + offset
+            while cx <= x1 + pitch:
+                result.append((cx, cy))
+                cx += pitch
+        return result
+
+    def covers(rows, pitch, pts, rads):
+        for (x, y), r in zip(pts, rads):
+            ok = False
+            for k in range(rows):
+                cy = y0 + (y1 - y0) * (2 * k + 1) // (2 * rows)
+                offset = (pitch // 2) if k % 2 else 0
+                base = round((x - x0 - offset) / pitch)
+                for n in (base - 1, base, base + 1):
+                    cx = x0 + offset + n * pitch
+                    if box_distance(x, y, (cx - half_w, cy - half_h, cx + half_w, cy + half_h)) <= r:
+                        ok = True
+                        break
+                if ok:
+                    break
+            if not ok:
+                return False
+        return True
+
+    best = None
+    for rows in range(1, 7):
+        low, high = 1000, int(4 * max(radii))
+        if not covers(rows, low, sample, sample_radii):
+            continue
+        while high - low > 250:
+            middle = (low + high) // 2
+            if covers(rows, middle, sample, sample_radii):
+                low = middle
+            else:
+                high = middle
+        found = centres(rows, low)
+        if best is None or len(found) < len(best):
+            best = found
+    return best or []
+
+
 def main():
     data = read(sys.argv[1])
     floor = Floor(data)
@@ -198,6 +256,18 @@ def main():
     large = [box for box in data["block"] if (box[2] - box[0]) * (box[3] - box[1]) > 4 * margin * margin * 100]
     points = [project(x, y, large, margin) for x, y in data["cell"]]
     moved = sum(1 for a, b in zip(points, data["cell"]) if a != b)
+    # with cover_rows, every row site counts as a cell, every 2 um along each second row, so that
+    # the cells that the tree and the repairs add anywhere later are covered too
+    if data.get("cover_rows", 0):
+        pitch = 2000
+        rows = sorted(data["row"])
+        for number, (y, x0, x1, _) in enumerate(rows):
+            if number % 2:
+                continue
+            for x in range(x0 + pitch // 2, x1, pitch):
+                point = (x, y + int(data["row_height"]) // 2)
+                if not any(inside(*point, box) for box in large):
+                    points.append(point)
     dense = data["dense"]
     radius = data["radius"] * 1000
     dense_radius = data["dense_radius"] * 1000
@@ -215,7 +285,17 @@ def main():
         data["block"].append(box)
         pairs.append((name, box))
 
-    slots = cover(points, radii, floor, core, step, [])
+    if data.get("cover_rows", 0):
+        # a lattice first, snapped to free slots, then the greedy cover for what it leaves
+        given = []
+        for cx, cy in lattice(points, radii, floor):
+            box = floor.slot_near(cx, cy)
+            if box is not None:
+                floor.add(box)
+                given.append(box)
+        slots = cover(points, radii, floor, core, step, given)
+    else:
+        slots = cover(points, radii, floor, core, step, [])
     # too few for the count: shrink the radius and cover again
     scale = 1.0
     while len(slots) < minimum:
@@ -238,7 +318,7 @@ def main():
                 for kind, sites in kinds:
                     out.write(f"cell {index} {kind} {x} {y} {orient}\n")
                     x += sites * floor.site
-    print(f"spare_sites: {len(slots)} clusters for {len(points)} cells, {moved} of them taken off a macro or blockage first")
+    print(f"spare_sites: {len(slots)} clusters for {len(points)} cells and row points, {moved} cells taken off a macro or blockage first")
 
 
 if __name__ == "__main__":

@@ -31,6 +31,7 @@ puts $out "param radius $::env(SPARE_RADIUS)"
 puts $out "param dense_radius $::env(SPARE_DENSE_RADIUS)"
 puts $out "param min_clusters $::env(SPARE_MIN_CLUSTERS)"
 puts $out "param step 2"
+puts $out "param cover_rows [expr {[info exists ::env(SPARE_COVER_ROWS)] ? $::env(SPARE_COVER_ROWS) : 0}]"
 
 foreach row [$block getRows] {
     set box [$row getBBox]
