@@ -62,3 +62,52 @@ wire length                            241,616 um              241,929 um       
 
 The engine's hold buffers are counted by scripts/area_by_kind.tcl on the final database (1,458 ``hold_buffer``
 cells, 106.3 um2); its ``register`` kind holds the 96 spare flops with the 4,982 scan flops.
+
+Top (leshan_eq-route-12)
+------------------------
+
+Built against the engine's delivered views of the same run (their view check passed before the top started).
+
+::
+
+   stage                          leshan_eq
+   placement                      43 spare clusters (602 cells) and the 16 revision ties, 16,723 logic cells
+                                  in the cover (FLW-943)
+   clock tree                     597 hold buffers; top registers 504.6 to 548.4 ps at SS (43.8 ps), 300.6 to
+                                  328.1 ps at FF, on placement parasitics
+   global route                   314 hold buffers more (911 in all); hold met with its 6 ps margin at global route
+   detailed route markers         9,195, 1,229, 729, 22, 4, then 3 for thirty passes, 1, 0
+   timing ECO (routed)            before: setup +134.2 ps SS, hold -11.0 ps SS and -17.5 ps FF; after the swaps
+                                  hold +5.0 ps SS, -10.9 ps FF
+   slew and hold ECO              66 delay cells on the hold misses; its detailed route stopped on
+                                  ERROR DRT-1231 (u_dist.half[0].near_data[202] SE) at the first attempt; the
+                                  retry routed clean (432, 157, 159, 0)
+   final database                 23:17 UTC
+
+The top's spare check on its final database (scripts/check_spares.tcl, read in this session)::
+
+   ok   43 complete clusters of 43; 516 spares, 2.38% of 21646 placed cells
+   FAIL 6 logic cells beyond 20.0 um and 0 strip cells beyond 10.0 um of a complete cluster, such as
+        hold11698 at 20.42 um
+   ok   618 spares and revision ties as placed: same cells, places and orientations
+   revision bit 0 to 7: the driving tie and its twin side by side, centres 0.162 um apart; each bit's net is
+        routed on M1, M2, M3 with V1 and V2, so a flip needs those layers
+   ok   revision reads 0x01 from eight tie pairs
+   spare check top: FAIL (1)
+
+The cells over 20 um are cells that the repairs added after placement where no placed logic had asked for a cluster
+(``hold11698``, an ``HB4xp67_ASAP7_75t_R``, at (512.73, 28.35) um near the spine's east end). be41ec9 covers every
+row site of the spine instead (46 clusters on this session's dev placement, the farthest logic cell 18.00 um at
+placement).
+
+``make check-pins`` (scripts/compare_pins.py against runs/pins-1.2) on this run's final databases and the engine's
+abstract::
+
+   pins engine: PASS, outline, core, macro places, pin shapes and pin order equal: 637 pins, 713 shapes
+   pins top: PASS, outline, core, macro places, pin shapes and pin order equal: 613 pins, 1647 shapes, 8 macros
+   pins engine-abstract: PASS, outline, pin shapes and pin order equal: 637 pins, 713 shapes
+
+The top's hold buffers, by scripts/area_by_kind.tcl on the final database: 911 ``hold_buffer`` (93.0 um2) and 66
+``eco_delay_cell`` (4.8 um2), against release 1.2's 836 and 19; the hold buffer budget (at most 878) is missed at
+this first build. The routed top's hold before its ECO, -17.5 ps at FF against +6 ps margin met at global route,
+repeats release 1.2's jump (-30.3 ps); its cause was not read in this session.
