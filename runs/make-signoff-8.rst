@@ -111,3 +111,28 @@ The top's hold buffers, by scripts/area_by_kind.tcl on the final database: 911 `
 ``eco_delay_cell`` (4.8 um2), against release 1.2's 836 and 19; the hold buffer budget (at most 878) is missed at
 this first build. The routed top's hold before its ECO, -17.5 ps at FF against +6 ps margin met at global route,
 repeats release 1.2's jump (-30.3 ps); its cause was not read in this session.
+
+Its sign-off, ``signoff run signoff/leshan_eq.toml --record -j 8 -D engine=build/handoff/eq_engine`` inside the
+run (23:18 to 00:11): **SIGNOFF FAIL leshan_eq**, 29 passed; failed: levels (``build/signoff/eq_engine/report.json
+says FAIL``, the engine's sign-off above); not applicable: frozen, antenna, rebuilt, record (figures written).
+Every other check passes, DRC among them (2,484 s).
+
+=====================================  ======================  ======================  ======================
+top figure                             make-signoff-7          make-signoff-8          budget (issue item 8)
+=====================================  ======================  ======================  ======================
+setup slack, worst mode, SS            +133.8 ps               +131.2 ps               at least +130.8 ps: met
+hold slack, FF                         +3.80 ps                +2.61 ps                at least +3 ps: missed
+hold buffers                           836 (+19 ECO cells)     911 (+66 ECO cells)     at most 878: missed
+placed cells (signoff)                 18,348                  19,042                  (reported)
+spares (ties apart)                    none                    516 (2.38% of placed)   at least 1%: met
+cell area                              3,005.3 um2             3,063.9 um2             at most 3,080 um2: met
+power at the virus load (TT)           184.42 mW               184.28 mW               at most 186.3 mW: met
+clock power                            4.20 mW                 4.20 mW                 (reported)
+IR drop at the virus load              0.96% (6.70 mV)         1.00% (6.97 mV)         1.8%: met
+wire length                            569,327 um              567,480 um              (reported)
+=====================================  ======================  ======================  ======================
+
+The flat timing, the paired-view check and the other project checks of ``make signoff`` were still running when
+this session ended its work; their results are not recorded here. Both hold misses are first attempts: the top's
+ECO aims at 4 ps of hold on estimated parasitics for its new cells, and the routed top's hold before the ECO fell
+from +6 ps at global route to -17.5 ps at FF, as in release 1.2.
