@@ -371,7 +371,8 @@ been run yet, the row says so.
      - medium
      - The top's cover uses 18 um, which leaves room for the cells that legalization moves, and needs 42
        clusters on this release's placement. The budget is measured on the release build and listed if missed.
-     - the release build's area table (release note)
+     - make-signoff-8 (a candidate): 43 clusters, top cell area 3,063.9 um2 against the 3,080 um2 budget; the
+       whole-spine cover of be41ec9 needs 46 clusters on this session's dev placement, not yet built through
    * - CR-26
      - A top hold fix has no delay cell among the spares: the mix is all LVT, with about six weak non-inverting
        stages a cluster, and 21 engine outputs into ``u_adapt`` would use about four clusters.

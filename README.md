@@ -39,10 +39,21 @@ the release** (below). What this work holds, and what it does not:
   are covered; 14.71 um at the farthest after the tree on a dev build); the release run must be made again from a
   commit that holds it. Every other engine check passed, and the engine meets its budgets (setup +20.1 ps, hold
   +3.87 ps at FF, 1,458 hold buffers, 5,100.2 um2).
+- make-signoff-8's top (leshan_eq-signoff-15) fails only `levels`, because the engine's sign-off failed. Its own
+  spare check fails too: six cells that the repairs added after placement lie over 20 um from a cluster (the
+  farthest a hold buffer at 20.42 um); be41ec9 covers every row site of the spine instead. Against make-signoff-7
+  the top meets its setup (+131.2 ps), area (3,063.9 um2) and power (184.28 mW at the virus load) budgets and misses
+  two at this first build: hold +2.61 ps at FF (budget +3 ps) and 911 hold buffers (budget 878). Both levels' pins,
+  pin order and outline equal release 1.2's (`make check-pins`). The run's flat timing and other checks had not
+  ended when this session stopped.
 - The change flow was tried on make-signoff-8's engine, which is not a release build, so this is not the
   rehearsal of the issue (runs/eco-engine-1.rst): the stage ran, refused a different database by its
   fingerprint, kept every base layer (and the base fingerprint) unchanged, and changed M5 and M6 as well (the upper
-  layers are a goal, missed at this first attempt).
+  layers are a goal, missed at this first attempt, from the router's first pass over the routed database), and
+  its sign-off passed every check, `[frozen]` included, but `faults` (the base's spare miss) and `record` (no row
+  for the change yet). One spare buffer 4.91 um from a path with 20.1 ps of setup slack cost 17.5 ps at SS.
+  A scratch revision flip at the top was started on the candidate and had not finished its route when the
+  session stopped.
 - Open: the release run and `--release` at both levels, the rehearsal on the release build (both levels' changes,
   the changed engine in the top, the revision flip, the trial's cost), the budgets of the top (below), and a CI run
   alone (ci-rehearsal-15 took 22.6 minutes beside a build).
@@ -198,8 +209,9 @@ views through the hook, in 25.6 minutes at three cores beside a top sign-off at 
 clone of ddd4ce3 (make signoff's new targets, the renewed record) passed in 31.6 minutes at three cores, beside
 the top's release run and `make handoff` (ci-rehearsal-14). With the spare cells, the revision and the spare check
 in CI's engine check, a clean clone of f0e90de passed in 22.6 minutes with `NUM_CORES=3`, beside a release build's
-engine route at eight threads (ci-rehearsal-15); a run alone has not been made since, and later commits change
-the change flow's scripts, records and documents, and the spare cover (which CI's placement runs).
+engine route at eight threads (ci-rehearsal-15), and a clean clone of be41ec9 (the top's whole-spine spare cover)
+in 26.1 minutes beside the candidate's top sign-off (ci-rehearsal-17); a run alone has not been made, and later
+commits change records and documents only.
 
 | target | what it does |
 |---|---|
