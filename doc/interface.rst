@@ -140,8 +140,9 @@ above ``FFE_TAPS`` + 3 (0x29 to 0x2F).
    * - 0x00
      - ``ID``
      - RO
-     - 0x4C45_0105
-     - ``[31:16]`` 0x4C45, ``[15:8]`` 0x01, ``[7:0]`` ``FFE_TAPS``
+     - 0x4C45_0104
+     - ``[31:16]`` 0x4C45, ``[15:8]`` layout revision, 0x01 in release 1.3 and raised by every metal-only
+       release, ``[7:0]`` ``FFE_TAPS``
    * - 0x01
      - ``CONTROL``
      - RW
