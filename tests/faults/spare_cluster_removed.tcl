@@ -2,8 +2,14 @@
 read_db build/eq_engine/results/asap7/eq_engine/base/6_final.odb
 set block [ord::get_db_block]
 set removed 0
+# the cluster's cells and tie net are dont_touch, which the database keeps from being destroyed
+set net [$block findNet spare_010_lo]
+if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
     if {[string match spare_010_* [$inst getName]]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
     }
