@@ -387,8 +387,8 @@ been run yet, the row says so.
      - The floorplan check and the scan check count spare flops apart and require every input on a tie cell; a
        functional flop off its chain still fails them.
      - CI's engine check on this session's placements (4,982 scan flops, 96 spare flops tied off the chains);
-       the planted faults ``flop_off_chain_floorplan`` and ``flop_off_chain_scan``; the floorplan check failed on
-       a flop taken off its chain (this session, by hand, before the fault entry)
+       the planted faults ``flop_off_chain_floorplan`` and ``flop_off_chain_scan``, both caught in the ``faults``
+       check of make-signoff-8's engine sign-off ("scan flops on no chain")
    * - CR-28
      - A changed engine's views change the top's place stamp, so the top is placed and routed again, and views
        written to the default folder overwrite the released ones.
