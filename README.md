@@ -55,7 +55,7 @@ the release** (below). What this work holds, and what it does not:
   A scratch revision flip at the top was started on the candidate and had not finished its route when the
   session stopped.
 - Open: the release run and `--release` at both levels, the rehearsal on the release build (both levels' changes,
-  the changed engine in the top, the revision flip, the trial's cost), the budgets of the top (below), and a CI run
+  the changed engine in the top, the revision flip, the trial's cost), the top's hold and hold-buffer budgets (above), and a CI run
   alone (ci-rehearsal-15 took 22.6 minutes beside a build).
 
 ## Status: release 1.2 is the signed-off release (SIGNOFF PASS at both levels in make-signoff-7 and under `--release`); one project check, check-boundary, fails as a listed miss; release 1.1 is superseded
