@@ -73,6 +73,10 @@ module fourstate_tb;
   int unknowns = 0;
   int fec_beats = 0;
   int ring_bytes = 0;
+  logic [7:0] answer [6];
+
+  // the read of ID must be answered in full: type 10, hop 0, address 0x00, ID's reset value, least significant byte first
+  localparam logic [47:0] EXPECTED = 48'h4C45_0104_0080;
 
   task automatic unknown(input string name);
     if (unknowns < 10) begin
@@ -103,6 +107,9 @@ module fourstate_tb;
         unknown("ring_out_valid");
       end
       if (ring_out_valid === 1'b1) begin
+        if (ring_bytes < 6) begin
+          answer[ring_bytes] = ring_out_data;
+        end
         ring_bytes++;
       end
     end
@@ -165,12 +172,25 @@ module fourstate_tb;
 
     repeat (DRAIN_CYCLES) @(posedge clk);
 
-    if (unknowns == 0 && fec_beats > 0 && ring_bytes > 0) begin
-      $display("FOURSTATE PASS: no unknown control output after reset; %0d decision beats, %0d ring bytes out", fec_beats, ring_bytes);
-    end else if (unknowns == 0) begin
-      $display("FOURSTATE FAIL: the run gave %0d decision beats and %0d ring bytes, so the traffic never got through", fec_beats, ring_bytes);
-    end else begin
-      $display("FOURSTATE FAIL: %0d unknown samples of control outputs after reset", unknowns);
+    begin
+      string seen;
+      bit answer_ok;
+      seen = "";
+      answer_ok = (ring_bytes == 6);
+      for (int b = 0; b < 6 && b < ring_bytes; b++) begin
+        seen = {seen, $sformatf(" %02x", answer[b])};
+        if (answer[b] !== EXPECTED[8*b +: 8]) answer_ok = 1'b0;
+      end
+      if (unknowns != 0) begin
+        $display("FOURSTATE FAIL: %0d unknown samples of control outputs after reset", unknowns);
+      end else if (fec_beats == 0) begin
+        $display("FOURSTATE FAIL: the run gave no decision beat, so the traffic never got through");
+      end else if (!answer_ok) begin
+        $display("FOURSTATE FAIL: the read of ID was answered with %0d bytes,%s; expected 80 00 04 01 45 4c (type 10, hop 0, address 0x00, 0x4C45_0104)",
+                 ring_bytes, seen);
+      end else begin
+        $display("FOURSTATE PASS: no unknown control output after reset; %0d decision beats; ID read over the ring as%s", fec_beats, seen);
+      end
     end
     $finish;
   end
