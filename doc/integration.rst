@@ -110,7 +110,8 @@ clock          period                                  uncertainty  derate      
 
 The uncertainty is what the block assumes for the jitter of its clocks at the pins. The block's SDC times every
 path between the two clocks with a 1.0 ns maximum delay and no hold check, because every crossing goes through
-two-flop synchronizers or is held by the bridge's handshake.
+two-flop synchronizers or is held by the bridge's handshake. ``ring_clk`` may stop while no frame or answer is in
+progress and no reset is asserted.
 
 Port budgets are counted from the mean clock arrival at the block's own registers, not from the clock pin. An input
 on ``adc_*`` may arrive up to 0.40 ns after the clock edge as the mean register sees it, an output on ``fec_*`` leaves
@@ -228,7 +229,9 @@ chains      clock           flops         count from
 The scan flops have an inverting output, so a chain inverts its data or not with its length, as the scan stitch
 reports it. To enter test mode, write 1 to ``TEST_CONTROL`` (address 0x80) over the ring before shifting. Test
 mode forces every clock gate on and holds the SRAM chip enables low, and it is left only by a ring reset, since
-``TEST_CONTROL`` ignores writes while ``scan_en`` or test mode is 1. While shifting, ``scan_en`` is 1, both clocks
+``TEST_CONTROL`` ignores writes while ``scan_en`` or test mode is 1. Leave test mode by a ring reset with ``rst_n``
+asserted, and release ``rst_n`` last, at least two ``ring_clk`` edges after ``ring_rst_n`` is asserted. A core reset
+that ends while test mode is set does not clear the SRAMs. While shifting, ``scan_en`` is 1, both clocks
 run at 10 ns and both resets are held inactive. The scan ports have a fifth of the period each way (2 ns in shift).
 
 Memory BIST

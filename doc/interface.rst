@@ -9,7 +9,7 @@ the timing of each protocol in cycles. The algorithm and the bit-exact results a
 which is cited by section title.
 
 Cycle counts are in ``clk`` cycles unless ``ring_clk`` is named. "Cycle c" is the cycle in which a value is at
-the port in question. Widths and values that depend on ``FFE_TAPS`` are given for 5 taps, the package default.
+the port in question. Widths and values that depend on ``FFE_TAPS`` are given for 4 taps, the package value.
 
 Top level
 ---------
@@ -31,10 +31,12 @@ port                width  direction  clock       meaning
 ``ring_in_valid``   1      in         ring_clk    ``ring_in_data`` holds a byte
 ``ring_in_data``    8      in         ring_clk    ring byte from the previous node or the master
 ``ring_out_valid``  1      out        ring_clk    ``ring_out_data`` holds a byte
-``ring_out_data``   8      out        ring_clk    ring byte to the next node
+``ring_out_data``   8      out        ring_clk    ring byte to the next node, undefined while ``ring_out_valid``
+                                                  is 0
 ``scan_en``         1      in         static      shift enable of all chains
 ``scan_in``         37     in         see below   chain inputs, 0 to 35 on ``clk``, 36 on ``ring_clk``
-``scan_out``        37     out        see below   chain outputs, same clocks as ``scan_in``
+``scan_out``        37     out        see below   chain outputs, same clocks as ``scan_in``, 0 in RTL, connected
+                                                  by the scan stitch
 ==================  =====  =========  ==========  =========================================================
 
 The port budgets are measured from the clock edge at the pin.
@@ -79,7 +81,8 @@ event                                             timing
 ================================================  ===============================================================
 forwarded byte                                    on ``ring_out`` one ``ring_clk`` cycle after it was on ``ring_in``
 first byte of the node's answer                   10 ``ring_clk`` cycles after the request's last byte for an
-                                                  access that the core performs, at most 10 for other answers
+                                                  address from 0x00 to 0x7F that the ring side passes to the
+                                                  core, mapped or not, at most 10 for other answers
 bytes of the node's answer                        six consecutive ``ring_clk`` cycles with ``ring_out_valid`` high
 answer window                                     from the cycle after the request's last byte to the answer's last byte
 ================================================  ===============================================================
@@ -125,8 +128,8 @@ Registers
 Core registers are 32 bits wide and are reached through the bridge. Bits not listed read 0, writes to them are
 ignored, and 8-bit tap registers read with bits 31 to 8 zero. A read returns the value held in the cycle of the
 access. Writes to read-only fields are ignored and answered normally. Any unlisted address gets an error
-answer, and so do ``COEF_k`` for ``k`` of ``FFE_TAPS`` or more (0x15 to 0x17) and ``EPOCH_SUM_f`` for ``f``
-above ``FFE_TAPS`` + 3 (0x29 to 0x2F).
+answer, and so do ``COEF_k`` for ``k`` of ``FFE_TAPS`` or more (0x14 to 0x17) and ``EPOCH_SUM_f`` for ``f``
+above ``FFE_TAPS`` + 3 (0x28 to 0x2F).
 
 .. list-table::
    :header-rows: 1
@@ -181,9 +184,9 @@ above ``FFE_TAPS`` + 3 (0x29 to 0x2F).
      - ``BIST``
      - RW
      - 0
-     - ``[0]`` writing 1 starts a memory test and the bit reads 1 until every engine has returned its credits
-       after the test. A write of 1 while it reads 1 is ignored. ``[15:8]`` failed engines of the last test,
-       bit ``8+e`` for engine ``e``, read-only, cleared when the next test starts.
+     - ``[0]`` writing 1 starts a memory test and the bit reads 1 until every engine has cleared its SRAMs
+       after the test and returned a credit. A write of 1 while it reads 1 is ignored. ``[15:8]`` failed
+       engines of the last test, bit ``8+e`` for engine ``e``, read-only, cleared when the next test starts.
    * - 0x10+k
      - ``COEF_k``
      - RW
@@ -221,7 +224,9 @@ Writes to ``COEF_k``, ``H1``, ``LEVEL`` and ``THRESHOLD`` change the working set
 into the engines at the end of the next readout, as the specification's Update section describes. All
 ``EPOCH_SUM_f`` registers and ``EPOCH_COUNT`` change together in the last cycle of a readout, ahead of the tap
 update. A series of ring reads can still straddle a readout, so a testbench reads ``EPOCH_COUNT`` before and
-after the sums and repeats the series if it changed.
+after the sums and repeats the series if it changed. The ten reads take about 2,500 cycles on a ring of one node
+and about 4,000 on a ring of sixteen, and the series ends only in an epoch that lasts longer. With a beat in every
+cycle, that needs ``EPOCH`` of 11 or more on one node and 12 or more on sixteen.
 
 Engine partition
 ----------------
@@ -257,7 +262,7 @@ port                width  direction  clock   meaning
 ``res_data``        128    out        clk     decision beat, zero in cycles that carry none
 ``tap_write``       1      in         clk     one-cycle pulse, write the tap set on the bus into ``tap_bank``
 ``tap_bank``        1      in         clk     bank written, valid with ``tap_write``
-``tap_coef``        40     in         clk     ``c[k]`` in bits ``8k+7:8k``, valid with ``tap_write``
+``tap_coef``        32     in         clk     ``c[k]`` in bits ``8k+7:8k``, valid with ``tap_write``
 ``tap_h1``          8      in         clk     ``h1``, valid with ``tap_write``
 ``tap_level``       8      in         clk     ``L``, valid with ``tap_write``
 ``tap_threshold``   8      in         clk     ``Tee``, valid with ``tap_write``
@@ -435,8 +440,10 @@ and chain 36 is the ring chain, clocked by ``ring_clk``. In shift mode ``scan_en
 or not with its length, as reported by the scan stitch. ``TEST_CONTROL`` and the synchronizers are on no chain.
 
 ``test_mode`` is for scan only. It forces all clock gates on and holds the SRAM chip enables low, so with it
-set in functional operation the decisions, the sums and the memory test results are not valid. It can only be
-left by a ring reset.
+set in functional operation the decisions, the sums and the memory test results are not valid, while
+``fec_valid`` and ``fec_data`` keep their framing. A core reset that ends while test mode is set does not clear
+the SRAMs. Test mode can only be left by a ring reset. Leave it with ``rst_n`` asserted, and release ``rst_n``
+last, at least two ``ring_clk`` edges after ``ring_rst_n`` is asserted.
 
 Requests that meet
 ------------------

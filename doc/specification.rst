@@ -225,9 +225,10 @@ Epochs
 ~~~~~~
 
 Blocks are grouped in epochs of E blocks, E = 2^EPOCH (register ``EPOCH``, 9 to 16, reset 9). The epoch parity
-of block 0 is 0. The distributor counts blocks, dispatched or dropped; when an epoch's count is complete the
-parity toggles and the next epoch's length is taken from ``EPOCH`` at that moment. A write to ``EPOCH`` therefore
-takes effect at the next epoch boundary, and every epoch lasts at least 512 blocks.
+of block 0 is 0. The distributor counts blocks, dispatched or dropped; when an epoch's count is complete, at the
+first beat of its last block, the parity toggles and the next epoch's length is taken from ``EPOCH`` at that
+moment. A write to ``EPOCH`` therefore takes effect at the next epoch boundary, and every epoch lasts at least 512
+blocks. Epoch 0 holds 512 blocks, whatever ``EPOCH`` holds.
 
 The readout needs up to 768 cycles, plus about 40 cycles for all engines to swap. 512 blocks take at least
 1,024 cycles even with a valid beat in every cycle (1,234 at the lane rate), so a readout always ends before the
