@@ -127,23 +127,35 @@ Error-event post-processor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The post-processor works on one window of 8 positions at a time, ``i`` = 0 to 7 within the window. For
-position ``i`` let ``e[i] = +1`` if ``r[i] >= 0``, else ``-1``. Two kinds of event are candidates:
+position ``i`` let ``e[i] = +1`` if ``r[i] >= 0``, else ``-1``. An event changes one or two decisions by one level
+in the direction of their slicer errors, and it is judged by how much it changes the sum of the squared slicer
+errors of the window, the effect of the changed decisions on the next position through ``h1`` included. Changing
+``d[i]`` to ``d[i] + e`` changes ``r[i]`` by ``-2eL`` and, with ``d[i+1]`` kept, ``r[i+1]`` by ``-2e h1``. Divided by
+``L/4``, with ``h1 / L`` rounded to the feedback weight ``w / 16``, the change is the metric ``M`` below.
 
-- single event ``S[i]``, i = 0 to 7: valid if ``0 <= d[i] + e[i] <= 3``; cost ``L - e[i] * r[i]``;
+The feedback weight is ``w = sgn(h1) * 2^(4-k)``, where ``k`` is the smallest of 0 to 4 with
+``2^(k+2) * |h1| >= 3L``. If there is none, ``w = 0``, as with ``h1 = 0``. So ``w`` is one of 0, 1, 2, 4, 8 and 16,
+with the sign of ``h1``.
+
+Two kinds of event are candidates:
+
+- single event ``S[i]``, i = 0 to 6: valid if ``0 <= d[i] + e[i] <= 3``; metric
+  ``M = 16 (L - e r[i]) + w (h1 - e r[i+1])``;
 - double event ``W[i]``, i = 0 to 6: with ``e = e[i]``, valid if ``0 <= d[i] + e <= 3`` and
-  ``0 <= d[i+1] - e <= 3``; cost ``(L - e * r[i]) + (L + e * r[i+1] - 2 * h1)``.
+  ``0 <= d[i+1] - e <= 3``; metric ``M = 16 (L - e r[i]) + (16 - w)(L - h1 + e r[i+1]) + w (h1 + e r[i+2])``.
 
-The second term of a double event allows for the DFE feedback of the first symbol: had ``d[i]`` been ``d[i] + e``,
-position ``i+1`` would have been fed back ``2 * e * h1`` more. Without that term a double event would never cost less
-than the single event at its first position, and could never be chosen.
+In the metrics every ``r`` is limited to -2048 to 2047, which changes nothing within eight levels of ``L`` at its
+largest. The error of position 8, past the window, is taken as 0, so a single event at position 7 could never make
+``M`` negative and is not a candidate. With ``h1`` = 0 no metric is negative, and no event is corrected.
 
-The candidate with the smallest cost among the valid ones is chosen. Ties go to the earlier candidate in the
-order ``S[0], W[0], S[1], W[1], ..., S[6], W[6], S[7]``. If its cost is less than the threshold ``Tee`` (8-bit
-unsigned, part of the tap set), it is corrected: a single event sets ``d'[i] = d[i] + e[i]``; a double event
-sets ``d'[i] = d[i] + e`` and ``d'[i+1] = d[i+1] - e``. Every other position keeps ``d' = d``. The window is then
-marked as having a single or a double correction, or none. At most one event is corrected in a window.
+The candidate with the smallest metric among the valid ones is chosen. Ties go to the earlier candidate in the
+order ``S[0], W[0], S[1], W[1], ..., S[6], W[6]``. It is corrected if ``M + Tee < 0``, where the threshold ``Tee``
+(8-bit unsigned, part of the tap set) is the least gain that a correction must bring. A single event sets
+``d'[i] = d[i] + e[i]``; a double event sets ``d'[i] = d[i] + e`` and ``d'[i+1] = d[i+1] - e``. Every other
+position keeps ``d' = d``. The window is then marked as having a single or a double correction, or none. At most
+one event is corrected in a window.
 
-Costs are exact signed values and may be negative; 16 bits hold them.
+Metrics are exact signed values, and 20 bits hold them.
 
 Output
 ~~~~~~
@@ -536,10 +548,12 @@ a beat in every cycle             The broadcast, the input buffers and the distr
 full-scale samples                Every sample is +31 or -32, in groups of eight of one sign, and every beat is the
                                   complement of the one before, so the bus bits and the FFE operands of consecutive
                                   windows toggle.
-taps 0xD5, 0x55, 0xAA, 0x2A       Coefficients ``c[0]`` to ``c[3]`` of alternating bit patterns, with ``h1`` = 0x55,
-                                  ``L`` = 170 and ``Tee`` = 255. Decisions alternate mostly between the inner
-                                  levels, and an error event is corrected in almost every window, so the DFE, the
-                                  post-processor and the gradient weights stay busy.
+taps 0x8E, 0x6C, 0x79, 0x9A       Coefficients ``c[0]`` to ``c[3]`` (-114, 108, 121, -102) of large size and many set
+                                  bits, with ``h1`` = 0x13, ``L`` = 83 and ``Tee`` = 255, so the feedback weight
+                                  is 4. The coefficients nearly cancel within a run of one sign, where decisions
+                                  rest on an inner level, and overshoot at its edges, where a decision lies far
+                                  past an outer level. An error event next to it is corrected in every window, so
+                                  the DFE, the post-processor and the gradient weights stay busy.
 adaptation on, ``EPOCH`` = 9      Each epoch of 512 blocks (1,024 cycles) ends with a readout of the accumulators
                                   (576 cycles) and a tap update written to every engine.
 a tag of six samples              The first new beat of block k inverts six samples for the bits of k mod 64. Bits 0

@@ -24,26 +24,103 @@ module eq_eepp
   output logic [2*WINDOW-1:0]               corrected
 );
 
-  // candidates in tie order, single i at 2i and double i at 2i+1
-  localparam int CANDIDATES = 2*WINDOW - 1;
+  // candidates in tie order, single i at 2i and double i at 2i+1, i = 0 to WINDOW-2
+  localparam int CANDIDATES = 2*(WINDOW - 1);
+  localparam int LIMIT_BITS = 12;
+  localparam int TERM_BITS = LIMIT_BITS + 5;
+  localparam int METRIC_BITS = LIMIT_BITS + 8;
+  localparam logic signed [ERROR_BITS-1:0] ERROR_HIGH = ERROR_BITS'(2**(LIMIT_BITS-1) - 1);
+  localparam logic signed [ERROR_BITS-1:0] ERROR_LOW = -ERROR_BITS'(2**(LIMIT_BITS-1));
 
-  function automatic logic pick_right(
-    input logic                         left_ok,
-    input logic signed [COST_BITS-1:0]  left_cost,
-    input logic                         right_ok,
-    input logic signed [COST_BITS-1:0]  right_cost
+  // carry-save step and a Sklansky adder, since the metrics' operands are known late in the cycle
+  function automatic logic [2*METRIC_BITS-1:0] save_carry(
+    input logic [METRIC_BITS-1:0] a,
+    input logic [METRIC_BITS-1:0] b,
+    input logic [METRIC_BITS-1:0] c
   );
-    return right_ok & (~left_ok | (right_cost < left_cost));
+    logic [METRIC_BITS-1:0] carry;
+    carry = (a & b) | (a & c) | (b & c);
+    return {carry[METRIC_BITS-2:0], 1'b0, a ^ b ^ c};
   endfunction
 
-  // costs less the threshold, so that a correction is due exactly when the least cost is negative
-  // the double event's -2 h1 is a per-block constant too, so it joins the margin
-  localparam int MARGIN_BITS = LEVEL_BITS + 2;
-  localparam int DOUBLE_MARGIN_BITS = LEVEL_BITS + 3;
+  function automatic logic [METRIC_BITS-1:0] fast_add(
+    input logic [METRIC_BITS-1:0] a,
+    input logic [METRIC_BITS-1:0] b
+  );
+    logic [METRIC_BITS-1:0] generate_bits;
+    logic [METRIC_BITS-1:0] propagate_bits;
+    logic [METRIC_BITS-1:0] group_generate;
+    logic [METRIC_BITS-1:0] group_propagate;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    group_generate = generate_bits;
+    group_propagate = propagate_bits;
+    for (int span = 1; span < METRIC_BITS; span = 2 * span) begin
+      for (int i = 0; i < METRIC_BITS; i++) begin
+        if ((i & span) != 0) begin
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[(i & ~(2*span - 1)) + span - 1]);
+          group_propagate[i] = group_propagate[i] & group_propagate[(i & ~(2*span - 1)) + span - 1];
+        end
+      end
+    end
+    return propagate_bits ^ {group_generate[METRIC_BITS-2:0], 1'b0};
+  endfunction
 
-  logic                                   margin_clk;
-  logic signed [MARGIN_BITS-1:0]          single_margin;
-  logic signed [DOUBLE_MARGIN_BITS-1:0]   double_margin;
+  function automatic logic pick_right(
+    input logic                           left_ok,
+    input logic signed [METRIC_BITS-1:0]  left_metric,
+    input logic                           right_ok,
+    input logic signed [METRIC_BITS-1:0]  right_metric
+  );
+    return right_ok & (~left_ok | (right_metric < left_metric));
+  endfunction
+
+  // feedback weight w = sign(h1) 2^(4-k), k the smallest of 0 to 4 with 2^(k+2) |h1| >= 3L, else 0
+  logic signed [COEF_BITS:0]     h1_wide;
+  logic [COEF_BITS-1:0]          h1_size;
+  logic [LEVEL_BITS+1:0]         level_three;
+  logic                          weight_on;
+  logic [2:0]                    weight_shift;
+
+  always_comb begin
+    h1_wide = $signed({block_h1[COEF_BITS-1], block_h1});
+    h1_size = block_h1[COEF_BITS-1] ? COEF_BITS'(-h1_wide) : block_h1;
+    level_three = (LEVEL_BITS+2)'(block_level) + {1'b0, block_level, 1'b0};
+    weight_on = 1'b0;
+    weight_shift = 3'd0;
+    for (int k = 4; k >= 0; k--) begin
+      if ((COEF_BITS+6)'({h1_size, 2'b00}) << k >= (COEF_BITS+6)'(level_three)) begin
+        weight_on = 1'b1;
+        weight_shift = 3'(4 - k);
+      end
+    end
+  end
+
+  // per-block constants with the carries of the negated terms, 16L + w h1 + Tee for a single and
+  // 32L - 16 h1 - w (L - h1) + w h1 + Tee + 2 for a double
+  localparam int CONST_BITS = LEVEL_BITS + COEF_BITS + 2;
+
+  logic signed [CONST_BITS-1:0]  level_wide;
+  logic signed [CONST_BITS-1:0]  gap;
+  logic signed [CONST_BITS-1:0]  weighted_h1;
+  logic signed [CONST_BITS-1:0]  weighted_gap;
+
+  always_comb begin
+    level_wide = CONST_BITS'(block_level);
+    gap = level_wide - CONST_BITS'(h1_wide);
+    weighted_h1 = weight_on ? CONST_BITS'(h1_size) <<< weight_shift : '0;
+    weighted_gap = '0;
+    if (weight_on) begin
+      weighted_gap = block_h1[COEF_BITS-1] ? -(gap <<< weight_shift) : gap <<< weight_shift;
+    end
+  end
+
+  logic                                  margin_clk;
+  logic                                  weight_negative;
+  logic                                  margin_weight_on;
+  logic [2:0]                            margin_shift;
+  logic signed [CONST_BITS-1:0]          single_margin;
+  logic signed [CONST_BITS-1:0]          double_margin;
 
   eq_clock_gate u_margin_gate (
     .clk       (clk),
@@ -53,111 +130,147 @@ module eq_eepp
   );
 
   always_ff @(posedge margin_clk) begin
-    single_margin <= MARGIN_BITS'(block_level) - MARGIN_BITS'(block_threshold);
-    double_margin <= DOUBLE_MARGIN_BITS'({block_level, 1'b0})
-                   - DOUBLE_MARGIN_BITS'(block_threshold)
-                   - DOUBLE_MARGIN_BITS'($signed({block_h1, 1'b0}));
+    weight_negative <= block_h1[COEF_BITS-1];
+    margin_weight_on <= weight_on;
+    margin_shift <= weight_shift;
+    single_margin <= (level_wide <<< 4) + weighted_h1 + CONST_BITS'(block_threshold);
+    double_margin <= (level_wide <<< 4) + (gap <<< 4) - weighted_gap + weighted_h1 + CONST_BITS'(block_threshold)
+                   + CONST_BITS'(2);
   end
 
+  // errors limited to 12 bits, 16 r[j] and |w| r[j], the latter 0 past the window
   logic [1:0]                    slice_decision [WINDOW];
   logic signed [ERROR_BITS-1:0]  slice_error [WINDOW];
+  logic signed [LIMIT_BITS-1:0]  limited [WINDOW];
   logic [WINDOW-1:0]             positive;
+  logic signed [TERM_BITS-1:0]   own [WINDOW];
+  logic signed [TERM_BITS-1:0]   feedback [WINDOW+1];
 
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
       slice_decision[i] = decision[2*i +: 2];
       slice_error[i] = error[i*ERROR_BITS +: ERROR_BITS];
       positive[i] = ~slice_error[i][ERROR_BITS-1];
+      limited[i] = slice_error[i][LIMIT_BITS-1:0];
+      if (slice_error[i][ERROR_BITS-1:LIMIT_BITS-1] != {(ERROR_BITS-LIMIT_BITS+1){slice_error[i][ERROR_BITS-1]}}) begin
+        limited[i] = {~positive[i], {(LIMIT_BITS-1){positive[i]}}};
+      end
+      own[i] = TERM_BITS'(limited[i]) <<< 4;
+      feedback[i] = margin_weight_on ? TERM_BITS'(limited[i]) <<< margin_shift : '0;
+    end
+    feedback[WINDOW] = '0;
+  end
+
+  // metrics less Tee, so that a correction is due exactly when the least is negative; a term taken
+  // with -e (with -e sgn(h1) for a feedback term) has its bits inverted where that sign is -1, and
+  // its carry is in the constant or in the last operand
+  logic signed [METRIC_BITS-1:0] metric_next [CANDIDATES];
+
+  always_comb begin
+    for (int i = 0; i < WINDOW - 1; i++) begin
+      logic [METRIC_BITS-1:0]   flip;
+      logic [METRIC_BITS-1:0]   feedback_flip;
+      logic [2*METRIC_BITS-1:0] first;
+      logic [2*METRIC_BITS-1:0] second;
+      logic [2*METRIC_BITS-1:0] third;
+      flip = {METRIC_BITS{positive[i]}};
+      feedback_flip = {METRIC_BITS{positive[i] ^ weight_negative}};
+
+      first = save_carry(METRIC_BITS'(single_margin), METRIC_BITS'(own[i]) ^ flip,
+                         METRIC_BITS'(feedback[i+1]) ^ feedback_flip);
+      second = save_carry(first[METRIC_BITS-1:0], first[2*METRIC_BITS-1:METRIC_BITS],
+                          METRIC_BITS'({positive[i] & (positive[i] ^ weight_negative),
+                                        positive[i] ^ positive[i] ^ weight_negative}));
+      metric_next[2*i] = fast_add(second[METRIC_BITS-1:0], second[2*METRIC_BITS-1:METRIC_BITS]);
+
+      first = save_carry(METRIC_BITS'(double_margin), METRIC_BITS'(own[i]) ^ flip, METRIC_BITS'(own[i+1]) ^ ~flip);
+      second = save_carry(first[METRIC_BITS-1:0], first[2*METRIC_BITS-1:METRIC_BITS],
+                          METRIC_BITS'(feedback[i+1]) ^ feedback_flip);
+      third = save_carry(second[METRIC_BITS-1:0], second[2*METRIC_BITS-1:METRIC_BITS],
+                         METRIC_BITS'(feedback[i+2]) ^ ~feedback_flip);
+      metric_next[2*i+1] = fast_add(third[METRIC_BITS-1:0], third[2*METRIC_BITS-1:METRIC_BITS]);
     end
   end
 
-  logic                          cost_valid;
-  logic [4:0]                    cost_index;
-  logic signed [COST_BITS-1:0]   cost [CANDIDATES];
-  logic [CANDIDATES-1:0]         cost_ok;
-  logic [2*WINDOW-1:0]           cost_decision;
-  logic [1:0]                    cost_entry;
-  logic [WINDOW-1:0]             cost_positive;
+  logic                          metric_valid;
+  logic [4:0]                    metric_index;
+  logic signed [METRIC_BITS-1:0] metric [CANDIDATES];
+  logic [CANDIDATES-1:0]         metric_ok;
+  logic [2*WINDOW-1:0]           metric_decision;
+  logic [1:0]                    metric_entry;
+  logic [WINDOW-1:0]             metric_positive;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cost_valid <= 1'b0;
+      metric_valid <= 1'b0;
     end else begin
-      cost_valid <= slice_valid;
+      metric_valid <= slice_valid;
     end
   end
 
-  // L - Tee - e r[i] and 2L - 2 h1 - Tee - e r[i] + e r[i+1], with the negation folded into one carry
   always_ff @(posedge clk) begin
-    cost_index <= slice_index;
-    cost_decision <= decision;
-    cost_entry <= decision_entry;
-    cost_positive <= positive;
-    for (int i = 0; i < WINDOW; i++) begin
-      cost[2*i] <= COST_BITS'(single_margin) + (slice_error[i] ^ {ERROR_BITS{positive[i]}}) + COST_BITS'(positive[i]);
-      if (positive[i]) begin
-        cost_ok[2*i] <= slice_decision[i] != 2'd3;
-      end else begin
-        cost_ok[2*i] <= slice_decision[i] != 2'd0;
-      end
+    metric_index <= slice_index;
+    metric_decision <= decision;
+    metric_entry <= decision_entry;
+    metric_positive <= positive;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      metric[c] <= metric_next[c];
     end
     for (int i = 0; i < WINDOW - 1; i++) begin
-      cost[2*i+1] <= COST_BITS'(double_margin)
-                   + (slice_error[i+1] ^ {ERROR_BITS{~positive[i]}})
-                   + (slice_error[i] ^ {ERROR_BITS{positive[i]}})
-                   + COST_BITS'(1);
       if (positive[i]) begin
-        cost_ok[2*i+1] <= slice_decision[i] != 2'd3 && slice_decision[i+1] != 2'd0;
+        metric_ok[2*i] <= slice_decision[i] != 2'd3;
+        metric_ok[2*i+1] <= slice_decision[i] != 2'd3 && slice_decision[i+1] != 2'd0;
       end else begin
-        cost_ok[2*i+1] <= slice_decision[i] != 2'd0 && slice_decision[i+1] != 2'd3;
+        metric_ok[2*i] <= slice_decision[i] != 2'd0;
+        metric_ok[2*i+1] <= slice_decision[i] != 2'd0 && slice_decision[i+1] != 2'd3;
       end
     end
   end
 
   // first two rounds of the minimum
   logic [CANDIDATES-1:0]         below;
-  logic                          round1_ok [8];
-  logic signed [COST_BITS-1:0]   round1_cost [8];
-  logic [3:0]                    round1_candidate [8];
+  logic                          round1_ok [WINDOW-1];
+  logic signed [METRIC_BITS-1:0] round1_metric [WINDOW-1];
+  logic [3:0]                    round1_candidate [WINDOW-1];
   logic                          round2_ok [4];
-  logic signed [COST_BITS-1:0]   round2_cost [4];
+  logic signed [METRIC_BITS-1:0] round2_metric [4];
   logic [3:0]                    round2_candidate [4];
 
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
-      below[c] = cost_ok[c] & cost[c][COST_BITS-1];
+      below[c] = metric_ok[c] & metric[c][METRIC_BITS-1];
     end
-    for (int k = 0; k < 7; k++) begin
-      if (pick_right(below[2*k], cost[2*k], below[2*k+1], cost[2*k+1])) begin
+    for (int k = 0; k < WINDOW - 1; k++) begin
+      if (pick_right(below[2*k], metric[2*k], below[2*k+1], metric[2*k+1])) begin
         round1_ok[k] = 1'b1;
-        round1_cost[k] = cost[2*k+1];
+        round1_metric[k] = metric[2*k+1];
         round1_candidate[k] = 4'(2*k+1);
       end else begin
         round1_ok[k] = below[2*k];
-        round1_cost[k] = cost[2*k];
+        round1_metric[k] = metric[2*k];
         round1_candidate[k] = 4'(2*k);
       end
     end
-    round1_ok[7] = below[CANDIDATES-1];
-    round1_cost[7] = cost[CANDIDATES-1];
-    round1_candidate[7] = 4'(CANDIDATES-1);
-    for (int k = 0; k < 4; k++) begin
-      if (pick_right(round1_ok[2*k], round1_cost[2*k], round1_ok[2*k+1], round1_cost[2*k+1])) begin
+    for (int k = 0; k < 3; k++) begin
+      if (pick_right(round1_ok[2*k], round1_metric[2*k], round1_ok[2*k+1], round1_metric[2*k+1])) begin
         round2_ok[k] = 1'b1;
-        round2_cost[k] = round1_cost[2*k+1];
+        round2_metric[k] = round1_metric[2*k+1];
         round2_candidate[k] = round1_candidate[2*k+1];
       end else begin
         round2_ok[k] = round1_ok[2*k];
-        round2_cost[k] = round1_cost[2*k];
+        round2_metric[k] = round1_metric[2*k];
         round2_candidate[k] = round1_candidate[2*k];
       end
     end
+    round2_ok[3] = round1_ok[WINDOW-2];
+    round2_metric[3] = round1_metric[WINDOW-2];
+    round2_candidate[3] = round1_candidate[WINDOW-2];
   end
 
   logic                          best_valid;
   logic [4:0]                    best_index;
   logic                          best_ok [4];
-  logic signed [COST_BITS-1:0]   best_cost [4];
+  logic signed [METRIC_BITS-1:0] best_metric [4];
   logic [3:0]                    best_candidate [4];
   logic [2*WINDOW-1:0]           best_decision;
   logic [1:0]                    best_entry;
@@ -167,42 +280,42 @@ module eq_eepp
     if (rst) begin
       best_valid <= 1'b0;
     end else begin
-      best_valid <= cost_valid;
+      best_valid <= metric_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    best_index <= cost_index;
+    best_index <= metric_index;
     for (int k = 0; k < 4; k++) begin
       best_ok[k] <= round2_ok[k];
-      best_cost[k] <= round2_cost[k];
+      best_metric[k] <= round2_metric[k];
       best_candidate[k] <= round2_candidate[k];
     end
-    best_decision <= cost_decision;
-    best_entry <= cost_entry;
-    best_positive <= cost_positive;
+    best_decision <= metric_decision;
+    best_entry <= metric_entry;
+    best_positive <= metric_positive;
   end
 
   // last two rounds
   logic                          round3_ok [2];
-  logic signed [COST_BITS-1:0]   round3_cost [2];
+  logic signed [METRIC_BITS-1:0] round3_metric [2];
   logic [3:0]                    round3_candidate [2];
   logic                          round4_ok;
   logic [3:0]                    round4_candidate;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      if (pick_right(best_ok[2*k], best_cost[2*k], best_ok[2*k+1], best_cost[2*k+1])) begin
+      if (pick_right(best_ok[2*k], best_metric[2*k], best_ok[2*k+1], best_metric[2*k+1])) begin
         round3_ok[k] = 1'b1;
-        round3_cost[k] = best_cost[2*k+1];
+        round3_metric[k] = best_metric[2*k+1];
         round3_candidate[k] = best_candidate[2*k+1];
       end else begin
         round3_ok[k] = best_ok[2*k];
-        round3_cost[k] = best_cost[2*k];
+        round3_metric[k] = best_metric[2*k];
         round3_candidate[k] = best_candidate[2*k];
       end
     end
-    if (pick_right(round3_ok[0], round3_cost[0], round3_ok[1], round3_cost[1])) begin
+    if (pick_right(round3_ok[0], round3_metric[0], round3_ok[1], round3_metric[1])) begin
       round4_ok = 1'b1;
       round4_candidate = round3_candidate[1];
     end else begin

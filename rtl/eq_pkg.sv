@@ -21,7 +21,6 @@ package eq_pkg;
   localparam int FFE_SHIFT = 3;
   localparam int SOFT_BITS = 14;
   localparam int ERROR_BITS = 16;
-  localparam int COST_BITS = 16;
   localparam int MAIN_CURSOR = 1;
 
   // accumulators
