@@ -173,9 +173,9 @@ the synchronizers within one core period (a 1.0 ns maximum delay in the SDC); th
 check, which the Liberty views give as a ``recovery_rising`` arc on the rising transition of ``rst_n`` and
 ``ring_rst_n``; the assertion is not a check at the registers and has no arc.
 
-Each domain can be reset alone, and the two resets can be released in either order. After power-up, assert both
-and release ``ring_rst_n`` and ``rst_n`` together or in any order. A core-register request whose last byte arrives
-within 4 ``ring_clk`` cycles after ``rst_n`` rises, or within 7 after the reset started, whichever is later, can get an
+Each domain can be reset alone, and outside test mode the two resets can be released in either order. After
+power-up, assert both and release ``rst_n`` at least two ``ring_clk`` edges after ``ring_rst_n`` is asserted.
+A core-register request whose last byte arrives within 8 ``ring_clk`` cycles after ``rst_n`` rises can get an
 error answer, so the ring master should wait that long before its first core access. After a core reset the
 engines clear their SRAMs (64 cycles) before they take blocks, so about the first 30 blocks at the lane rate are
 dropped and counted. In shift mode both resets are held inactive.
@@ -240,8 +240,9 @@ Memory BIST
 The sixteen SRAMs are tested at speed through the ring, in the ``bist`` mode of the SDC:
 
 1. Write 1 to ``BIST[0]`` (address 0x07). Every block is dropped from this write until the test ends.
-2. Poll ``BIST`` until bit 0 reads 0. The test takes about 1,550 ``clk`` cycles, and each engine runs March C- on
-   both its SRAMs at once.
+2. Poll ``BIST`` until bit 0 reads 0. The test ends within about 1,580 ``clk`` cycles at FFE_TAPS = 4, whether or
+   not beats come. It drains the blocks in flight and at most one readout, then each engine runs March C- on both
+   its SRAMs at once in 640 cycles and clears them in 64, as the specification's Memory test section details.
 3. Read ``BIST[15:8]``: bit ``8 + e`` is set when engine ``e`` failed. ``STATUS[1]`` and ``STATUS[2]`` give done and
    failed.
 

@@ -284,11 +284,13 @@ Each engine sees its own strobes in the same cycle as the beat that they describ
 ``bcast_half`` 0 and then 1) and ``2k+3`` (``bcast_trail``). Beats need not be on consecutive cycles. An engine
 gets at most one of ``bcast_lead``, ``bcast_new`` and ``bcast_trail`` in a beat, because blocks ``k`` and ``k+8``
 share no beat. A dropped block gets no strobe at all. The engine fills its two input buffers alternately,
-buffer 0 first after ``rst``.
+buffer 0 first after ``rst``. An engine reads a block's first window 3 cycles after ``bcast_trail`` at its pin at
+the earliest, later while its previous block is still read or no output bank is free.
 
 ``bcast_credit`` pulses once in the cycle after the last window of a block has been read from its buffer.
-After the SRAM clear that follows ``rst`` or a memory test it pulses twice, in two different cycles. No two
-credits are ever due in one cycle, so each pulse stands for one credit.
+After the SRAM clear that follows ``rst`` it pulses twice, in two different cycles, and after the clear that
+follows a memory test once for each input buffer that holds no block. No two credits are ever due in one cycle, so
+each pulse stands for one credit.
 
 Results
 ~~~~~~~
@@ -323,8 +325,11 @@ Memory test
 ``bist_start`` is a level. When it rises the engine takes both SRAMs at the next slot boundary with gradients
 held off and runs March C- on both at once, ten operations per word. ``bist_done`` then rises, with
 ``bist_fail`` valid, and both stay until ``bist_start`` falls. When ``bist_start`` falls both outputs return to
-0, the engine clears both SRAMs in 64 cycles and then returns its two credits. No block is in the engine while
-``bist_start`` is high.
+0, the engine clears both SRAMs in 64 cycles and then returns a credit for each input buffer that holds no block.
+No block starts from the cycle after ``bist_start`` rises until the clear has ended. A block whose ``bcast_lead``
+came before then stays in its buffer, takes its remaining strobes as usual and starts after the clear. The top sends
+no ``bcast_trail`` before the cycle in which ``bist_start`` rises, so no such block is whole before the engine
+holds it.
 
 Engine reset
 ~~~~~~~~~~~~
@@ -386,19 +391,17 @@ Core reset
      - 0 until the first dispatched block is popped
    * - ``ring_*``
      - Frames are forwarded and ``TEST_CONTROL`` is served as usual. Core-register requests get an error answer.
-     - A core-register request whose last byte comes within 4 ``ring_clk`` cycles after ``rst_n`` rises, or
-       within 7 after the reset started, whichever is later, can still get an error answer. Later ones are
-       performed.
+     - A core-register request whose last byte comes within 8 ``ring_clk`` cycles after ``rst_n`` rises can
+       still get an error answer. Later ones are performed.
    * - ``scan_*``
      - no function
      - no function
 
-A core reset returns every ``clk`` register to its reset value, except two registers of the bridge: the read-data
-register and the counter that holds the core's reset level to the ring side for at least 40 cycles, which must run
-through the reset. Every credit count in the distributor is 0, and the engines clear their SRAMs before returning
-credits. Blocks whose first beat comes before an engine's credits return are dropped and counted, about the first
-30 blocks at the lane rate, so ``STATUS[0]`` is normally set after a core reset in traffic. A memory test or
-readout in progress is abandoned. A block whose beat 0 left on ``fec_data`` before the reset loses its beat 1.
+A core reset returns every ``clk`` register to its reset value, except the bridge's read-data register. Every
+credit count in the distributor is 0, and the engines clear their SRAMs before returning credits. Blocks whose
+first beat comes before an engine's credits return are dropped and counted, about the first 30 blocks at the lane
+rate, so ``STATUS[0]`` is normally set after a core reset in traffic. A memory test or readout in progress is
+abandoned. A block whose beat 0 left on ``fec_data`` before the reset loses its beat 1.
 
 Ring reset
 ~~~~~~~~~~
@@ -482,7 +485,11 @@ Where two requests meet on one register or resource, the outcome is as follows.
        no epoch boundary falls inside a test. Gradients gathered before the test are lost, and the update of the
        epoch in progress uses those gathered after it.
    * - a memory test and traffic in flight
-     - Blocks dispatched before the request are equalized and delivered before the test takes the SRAMs.
+     - Complete blocks dispatched before the request are equalized and delivered before the test takes the
+       SRAMs, and the test waits for incomplete ones while beats come. A block that still lacks beats once no
+       beat has come for 255 cycles stays in its engine over the test, takes its remaining beats when they come,
+       and is equalized and delivered in order after the clear that follows the test. No dispatched block is
+       lost.
    * - a readout and gradients
      - They never use one SRAM at a time. A readout starts only after every engine has pulsed ``acc_swapped``
        since the last readout, so the idle set has taken its last write, and it ends before that set becomes
@@ -494,10 +501,10 @@ Where two requests meet on one register or resource, the outcome is as follows.
    * - a core reset and a ring transfer to a core register
      - The answer is normal only when the ring side has seen the acknowledge and then three more ``ring_clk``
        edges without the core's reset level. If it sees that level earlier, including in the cycle of the
-       acknowledge or after it, the transfer ends with an error answer. The core holds the level for at least 40
-       ``clk`` cycles, so every reset that starts during the transfer and before the acknowledge is seen gives
-       an error answer, however short it is. After an error answer a write is not in effect. A write answered
-       normally is still undone by a reset that starts later.
+       acknowledge or after it, the transfer ends with an error answer. The core holds the level through its
+       reset and for 40 ``clk`` cycles after it, so every reset that starts during the transfer and before the
+       acknowledge is seen gives an error answer, however short it is. After an error answer a write is not in
+       effect. A write answered normally is still undone by a reset that starts later.
    * - a ring reset and a ring transfer
      - No answer. A write takes effect exactly when the core saw the request before the ring reset level.
    * - a frame arriving while the node answers
@@ -506,8 +513,10 @@ Where two requests meet on one register or resource, the outcome is as follows.
      - The pop takes the oldest announced block, and the new ``res_valid`` is counted for a later pop. A block
        started into a bank that a pop has just freed never changes that pop's beats.
    * - a credit pulse and a dispatch to the same engine, same cycle
-     - The count keeps its value, since one credit is taken and one returned.
+     - The count keeps its value, since one credit is taken and one returned. With the count at 0 the block is
+       dropped and the count becomes 1.
    * - the test's zeroing of the credits and a credit pulse
-     - They never meet, because the counts are zeroed only when all credits are home.
+     - They never meet. The counts are zeroed only when the credits of all complete blocks are home, and a
+       block held over the test returns its credit only after the clear.
    * - a write to ``TEST_CONTROL`` while ``scan_en`` or test_mode is 1
      - Ignored and answered normally.

@@ -56,7 +56,8 @@ Credits and dropping
 
 Each engine has two input block buffers, and the distributor holds a credit count for each engine (0 to 2).
 Both counts are 0 after a core reset. An engine returns one credit, as a one-cycle pulse on ``bcast_credit``,
-for each buffer that it frees, and two after it has cleared its SRAMs following a reset or a BIST run.
+for each buffer that it frees. After it has cleared its SRAMs following a reset or a memory test, it returns one
+for each buffer that holds no block.
 
 At the first beat of block ``k`` the distributor takes one credit of engine ``k mod 8`` and dispatches the
 block. With no credit, the block is dropped: no strobe is sent for it, the drop count is incremented, the
@@ -220,7 +221,7 @@ older blocks still go to the set that their parity names. Once the last of them 
 ``acc_swapped`` for one cycle.
 
 After each core reset and after each memory test, the engine writes zero to every word of both SRAMs
-(64 cycles, both SRAMs at once) and only then returns its two credits.
+(64 cycles, both SRAMs at once) and only then returns the credits of its free buffers.
 
 Readout
 ~~~~~~~
@@ -322,9 +323,9 @@ in one cycle, holds the read data and raises an acknowledge level; the ring side
 request, and the core then drops its acknowledge. Both levels cross through two-flop synchronizers. Each domain's
 reset state also crosses to the other side as a synchronized level.
 
-- Core reset: the core holds its reset level to the ring side asserted for at least 40 ``clk`` cycles from the
-  first cycle of its reset, which is four ``ring_clk`` cycles, and after its reset until it has seen the request
-  low through synchronizer flops that are not reset. The ring side therefore sees every core reset, however
+- Core reset: the core holds its reset level to the ring side asserted through its reset and for 40 ``clk``
+  cycles after it, which is four ``ring_clk`` cycles, and then until it has seen the request low through
+  synchronizer flops that are not reset. The ring side therefore sees every core reset, however
   short, before it can raise a request that the core would perform after the reset. The ring side, seeing that
   level with a request raised, drops the request and sends an error answer. This holds until three ``ring_clk``
   cycles after it has seen the acknowledge, when the answer becomes final. It raises no request while that level
@@ -374,21 +375,44 @@ bist   ``scan_en`` = 0, the BIST select register in ``eq_csr`` held at 1
 Memory test
 ~~~~~~~~~~~
 
-A write of 1 to ``BIST[0]`` starts a test. The distributor stops dispatching, and the top waits until every
-engine has its two credits back, the order queue is empty and no readout is running. It then sets the credit
-counts to 0 and raises the BIST select register, which drives ``bist_start`` of every engine. Each engine takes
-both SRAMs at a slot boundary, with gradients held off, and runs March C- on both at once with all-zero and all-one
-words:
+A write of 1 to ``BIST[0]`` starts a test. It clears the result of the last test, and the distributor stops
+dispatching. The top then waits until every complete block that was dispatched has been read by its engine and
+delivered, and no readout is running or due. A readout that falls due during this drain therefore runs first. The
+top then sets the credit counts to 0, holds readouts off until ``BIST[0]`` falls and raises the BIST select
+register, which drives ``bist_start`` of every engine. Each engine takes both SRAMs at a slot boundary, with
+gradients held off, and runs March C- on both at once with all-zero and all-one words:
 
     up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
 
 It raises ``bist_done``, with ``bist_fail`` if any read differed. When every engine is done, the top records the
 failed engines in ``BIST[15:8]`` and ``STATUS``, and drops the select. Each engine then clears both SRAMs and
-returns its two credits, and dispatch resumes. Gradients gathered in the epoch before the test are lost, and that
-epoch's update uses what was gathered after it.
+returns a credit for each buffer that holds no block. Dispatch resumes and ``BIST[0]`` falls once every engine has
+returned a credit. Gradients gathered in the epoch before the test are lost, and that epoch's update uses what was
+gathered after it.
+
+A dispatched block lacks beats until its trailing beat, beat ``2k+3`` for block ``k``, so when the input stops the
+last one or two dispatched blocks are incomplete. The drain waits for them while beats come. Once no beat has come
+for 255 cycles, such a block stays in its engine over the test and keeps its input buffer, its credit and its
+entry in the order queue. Its remaining strobes go out when its beats come, during or after the test. Its engine
+starts it only after the test and the clear that follows, and it is then equalized and delivered in order, with its
+gradients in the set that its epoch parity names. Its credit returns when its last window has been read, as usual.
+
+The test lasts from the write of ``BIST[0]`` until ``BIST[0]`` falls, at most the sum of these parts:
+
+==========  =====================================================================================================
+part        cycles
+==========  =====================================================================================================
+drain       about 50 for the blocks in flight, or up to 255 after the last beat while a block lacks beats, and at
+            most one readout, ``(F + 1) x 64``, with about 25 more for the swaps that make it due
+March C-    640, ten operations on each of 64 words
+clear       64
+handshake   about 20 for the select, the results and the credits to cross the spine
+==========  =====================================================================================================
+
+At T = 4 this is about 1,580 cycles, and at T = 7 about 1,770.
 
 The epoch block count holds from the write of ``BIST[0]`` until the test ends, while block numbers, ``BLOCK_COUNT``
-and ``DROP_COUNT`` go on. A test can drop blocks for about 1,550 cycles, longer than the shortest epoch, and a
+and ``DROP_COUNT`` go on. A test can drop blocks for about 1,600 cycles, longer than the shortest epoch, and a
 boundary inside it could leave some engines without a block of the new epoch. With the hold, every engine starts a
 block of every epoch, and a readout that falls due during the test runs after it.
 

@@ -31,7 +31,8 @@ module eq_acc
   output logic                    bist_done,
   output logic                    bist_fail,
 
-  output logic                    clear_done
+  output logic                    clear_done,
+  output logic                    test_hold
 );
 
   localparam int RECORD_BITS = 3 * TERMS + 2;
@@ -143,6 +144,9 @@ module eq_acc
       bist_owned <= bist_select && !clearing && quiet && !read_slot;
     end
   end
+
+  // blocks wait from the test request until the clear after it has ended
+  assign test_hold = bist_select || bist_owned || clearing;
 
   eq_mbist u_mbist (
     .clk              (clk),

@@ -15,6 +15,7 @@ module eq_adapt
   input  logic                          threshold_write,
   input  logic [7:0]                    write_data,
   output logic                          readout_busy,
+  output logic                          readout_due,
   output logic [COEF_BITS*FFE_TAPS-1:0] coef,
   output logic [COEF_BITS-1:0]          h1,
   output logic [LEVEL_BITS-1:0]         level,
@@ -83,7 +84,8 @@ module eq_adapt
     end
   end
 
-  assign start = (&swapped) & ~busy & ~readout_hold;
+  assign readout_due = &swapped;
+  assign start = readout_due & ~busy & ~readout_hold;
 
   // readout sequence: fields 0 to FIELDS-1 of a phase, then its clear
   always_ff @(posedge clk) begin

@@ -20,8 +20,7 @@ module eq_csr
   input  logic                          drop_flag,
   input  logic [15:0]                   drop_count,
   input  logic [31:0]                   block_count,
-  input  logic                          credits_home,
-  input  logic                          order_valid,
+  input  logic                          drained,
   input  logic [ENGINES-1:0]            credit_returned,
 
   // adaptation
@@ -32,6 +31,7 @@ module eq_csr
   output logic                          level_write,
   output logic                          threshold_write,
   input  logic                          readout_busy,
+  input  logic                          readout_due,
   input  logic [COEF_BITS*FFE_TAPS-1:0] coef,
   input  logic [COEF_BITS-1:0]          h1,
   input  logic [LEVEL_BITS-1:0]         level,
@@ -67,6 +67,7 @@ module eq_csr
   } test_state_t;
 
   test_state_t        test_state;
+  logic               test_ready;
   logic               bist_select;
   logic               test_busy;
   logic               test_done;
@@ -116,9 +117,12 @@ module eq_csr
   assign threshold_write = write_access & (address == THRESHOLD_ADDRESS);
 
   // memory test
-  // Dispatch stops first. The engines are started only with every credit home, the order queue
-  // empty and no readout running. Dispatch and readouts stay off until every engine has cleared
-  // its SRAMs after the test and returned a credit, so the epoch count holds over the whole test.
+  // Dispatch stops at the write, and the epoch count holds until the test ends. The engines are
+  // started once the distributor has drained and no readout is running or due, so a readout that
+  // falls due in the drain runs first. Readouts then stay off until every engine has cleared its
+  // SRAMs after the test and returned a credit.
+  assign test_ready = drained & ~readout_busy & ~readout_due;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       test_state <= TEST_IDLE;
@@ -132,10 +136,11 @@ module eq_csr
           if (write_access & (address == BIST_ADDRESS) & write_data[0]) begin
             test_state <= TEST_DRAIN;
             test_done <= 1'b0;
+            failed <= '0;
           end
         end
         TEST_DRAIN: begin
-          if (credits_home & ~order_valid & ~readout_busy) begin
+          if (test_ready) begin
             test_state <= TEST_RUN;
             bist_select <= 1'b1;
           end
@@ -159,10 +164,10 @@ module eq_csr
     end
   end
 
-  assign credit_clear = (test_state == TEST_DRAIN) & credits_home & ~order_valid & ~readout_busy;
+  assign credit_clear = (test_state == TEST_DRAIN) & test_ready;
   assign test_busy = test_state != TEST_IDLE;
   assign dispatch_hold = test_busy;
-  assign readout_hold = test_busy;
+  assign readout_hold = (test_state == TEST_RUN) | (test_state == TEST_RECOVER);
 
   // select out and results back, one register at each pair stage
   for (genvar h = 0; h < 2; h++) begin : half

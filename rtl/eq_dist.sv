@@ -32,7 +32,7 @@ module eq_dist
   input  logic                    order_pop,
 
   // status
-  output logic                    credits_home,
+  output logic                    drained,
   output logic [ENGINES-1:0]      credit_returned,
   output logic                    drop_flag,
   output logic [15:0]             drop_count,
@@ -62,6 +62,9 @@ module eq_dist
   logic [ENGINES-1:0]    lead_strobe;
   logic [ENGINES-1:0]    new_strobe;
   logic [ENGINES-1:0]    trail_strobe;
+  logic [ENGINES-1:0]    incomplete;
+  logic [7:0]            idle_cycles;
+  logic                  input_stopped;
   logic [15:0]           epoch_span;
 
   logic [2:0]            queue [QUEUE_DEPTH];
@@ -167,14 +170,6 @@ module eq_dist
     end
   end
 
-  always_comb begin
-    credits_home = 1'b1;
-    for (int e = 0; e < ENGINES; e++) begin
-      if (credit[e] != 2'd2) begin
-        credits_home = 1'b0;
-      end
-    end
-  end
 
   // order queue
   always_ff @(posedge clk) begin
@@ -205,6 +200,38 @@ module eq_dist
 
   assign order_valid = queue_count != '0;
   assign order_engine = queue[read_pointer];
+
+  // drain for a memory test
+  // The latest dispatched block lacks beats until its trail, and the block before it lacks its
+  // trail after an even beat. The drain waits for them while beats come. Once the input has
+  // brought no beat for 255 cycles they stay in their engines over the test with their credits
+  // and queue entries, and the drain waits only for the others. A block whose trail is sent in
+  // this cycle counts as complete, so that the test reaches its engine a cycle before the block
+  // is whole.
+  always_ff @(posedge clk) begin
+    if (rst | in_valid) begin
+      idle_cycles <= 8'd0;
+    end else if (~input_stopped) begin
+      idle_cycles <= idle_cycles + 8'd1;
+    end
+  end
+
+  assign input_stopped = idle_cycles == 8'hff;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : waiting
+    assign incomplete[e] = input_stopped
+                           & ((last_sent & (new_engine == 3'(e))) | (odd & before_sent & (trail_engine == 3'(e))));
+  end
+
+  always_comb begin
+    drained = (trail_strobe == '0)
+              & (queue_count == (input_stopped ? (QUEUE_BITS+1)'(last_sent) + (QUEUE_BITS+1)'(odd & before_sent) : '0));
+    for (int e = 0; e < ENGINES; e++) begin
+      if (credit[e] != (incomplete[e] ? 2'd1 : 2'd2)) begin
+        drained = 1'b0;
+      end
+    end
+  end
 
   // trunks, one stage at each pair
   for (genvar h = 0; h < 2; h++) begin : half

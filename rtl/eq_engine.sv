@@ -58,6 +58,7 @@ module eq_engine
 
   // input buffers and block scheduling
   logic                   clear_done;
+  logic                   test_hold;
   logic                   bank_free;
   logic                   start;
   logic                   start_parity;
@@ -82,6 +83,7 @@ module eq_engine
     .bcast_epoch    (bcast_epoch),
     .bcast_credit   (bcast_credit),
     .clear_done     (clear_done),
+    .test_hold      (test_hold),
     .bank_free      (bank_free),
     .start          (start),
     .start_parity   (start_parity),
@@ -261,7 +263,8 @@ module eq_engine
     .bist_start        (bist_start),
     .bist_done         (bist_done),
     .bist_fail         (bist_fail),
-    .clear_done        (clear_done)
+    .clear_done        (clear_done),
+    .test_hold         (test_hold)
   );
 
 endmodule

@@ -16,6 +16,7 @@ module eq_in_buf
   output logic                                         bcast_credit,
 
   input  logic                                         clear_done,
+  input  logic                                         test_hold,
   input  logic                                         bank_free,
 
   output logic                                         start,
@@ -67,6 +68,7 @@ module eq_in_buf
 
   // block buffers, one clock gate per region
   logic       fill_buffer;
+  logic [1:0] buffer_used;
   logic [1:0] buffer_full;
   logic [3:0] buffer_block [2];
   logic [1:0] buffer_parity;
@@ -164,7 +166,7 @@ module eq_in_buf
   logic                 credit_second;
 
   assign last_window = read_select[0][WINDOWS-1] | read_select[1][WINDOWS-1];
-  assign start = buffer_full[next_buffer] & bank_free & (~reading | last_window);
+  assign start = buffer_full[next_buffer] & bank_free & (~reading | last_window) & ~test_hold;
   assign start_parity = buffer_parity[next_buffer];
 
   always_ff @(posedge clk) begin
@@ -201,11 +203,18 @@ module eq_in_buf
     end
   end
 
+  // a buffer is used from the lead of its block until its last window is read
   always_ff @(posedge clk) begin
     if (rst) begin
+      buffer_used <= '0;
       buffer_full <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
+        if (capture_lead && fill_buffer == 1'(b)) begin
+          buffer_used[b] <= 1'b1;
+        end else if (last_window && next_buffer != 1'(b)) begin
+          buffer_used[b] <= 1'b0;
+        end
         if (capture_trail && fill_buffer == 1'(b)) begin
           buffer_full[b] <= 1'b1;
         end else if (last_window && next_buffer != 1'(b)) begin
@@ -216,13 +225,15 @@ module eq_in_buf
   end
 
   // credits
+  // A block that lacked beats when a memory test began stays in its buffer over the test and the
+  // clear, so the clear returns credits only for the free buffers.
   always_ff @(posedge clk) begin
     if (rst) begin
       bcast_credit <= 1'b0;
       credit_second <= 1'b0;
     end else begin
-      bcast_credit <= last_window | clear_done | credit_second;
-      credit_second <= clear_done;
+      bcast_credit <= last_window | (clear_done & ~&buffer_used) | credit_second;
+      credit_second <= clear_done & ~|buffer_used;
     end
   end
 

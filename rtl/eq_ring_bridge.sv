@@ -98,13 +98,12 @@ module eq_ring_bridge (
   assign core_address = address;
   assign core_write_data = write_data;
 
-  // The core reports its reset to the ring side for at least HOLD_CYCLES from the first reset
-  // cycle (four ring_clk cycles), so that the ring side sees even the shortest reset before it
-  // can raise a request that the core would perform. The count runs through the reset and is
-  // therefore not reset itself. After its reset the core also waits to see the request low, so
-  // that a request raised before the reset is never performed.
+  // The core reports its reset to the ring side through the reset and for HOLD_CYCLES after it
+  // (four ring_clk cycles), so that the ring side sees even the shortest reset before it can
+  // raise a request that the core would perform. After its reset the core also waits to see the
+  // request low, so that a request raised before the reset is never performed.
   always_ff @(posedge clk) begin
-    if (~core_hold) begin
+    if (rst | ~core_hold) begin
       hold_count <= 6'd0;
     end else if (hold_count != 6'(HOLD_CYCLES - 1)) begin
       hold_count <= hold_count + 6'd1;

@@ -71,7 +71,7 @@ module leshan_eq
   logic                          order_valid;
   logic [2:0]                    order_engine;
   logic                          order_pop;
-  logic                          credits_home;
+  logic                          drained;
   logic [ENGINES-1:0]            credit_returned;
   logic                          drop_flag;
   logic [15:0]                   drop_count;
@@ -85,6 +85,7 @@ module leshan_eq
   logic                          adapt;
   logic                          readout_hold;
   logic                          readout_busy;
+  logic                          readout_due;
   logic [FFE_TAPS-1:0]           coef_write;
   logic                          h1_write;
   logic                          level_write;
@@ -146,7 +147,7 @@ module leshan_eq
     .order_valid     (order_valid),
     .order_engine    (order_engine),
     .order_pop       (order_pop),
-    .credits_home    (credits_home),
+    .drained         (drained),
     .credit_returned (credit_returned),
     .drop_flag       (drop_flag),
     .drop_count      (drop_count),
@@ -180,6 +181,7 @@ module leshan_eq
     .threshold_write (threshold_write),
     .write_data      (access_write_data),
     .readout_busy    (readout_busy),
+    .readout_due     (readout_due),
     .coef            (coef),
     .h1              (h1),
     .level           (level),
@@ -214,8 +216,7 @@ module leshan_eq
     .drop_flag       (drop_flag),
     .drop_count      (drop_count),
     .block_count     (block_count),
-    .credits_home    (credits_home),
-    .order_valid     (order_valid),
+    .drained         (drained),
     .credit_returned (credit_returned),
     .adapt           (adapt),
     .readout_hold    (readout_hold),
@@ -224,6 +225,7 @@ module leshan_eq
     .level_write     (level_write),
     .threshold_write (threshold_write),
     .readout_busy    (readout_busy),
+    .readout_due     (readout_due),
     .coef            (coef),
     .h1              (h1),
     .level           (level),
