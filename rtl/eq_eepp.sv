@@ -97,30 +97,41 @@ module eq_eepp
   end
 
   // per-block constants with the carries of the negated terms, 16L + w h1 + Tee for a single and
-  // 32L - 16 h1 - w (L - h1) + w h1 + Tee + 2 for a double
-  localparam int CONST_BITS = LEVEL_BITS + COEF_BITS + 2;
-
-  logic signed [CONST_BITS-1:0]  level_wide;
-  logic signed [CONST_BITS-1:0]  gap;
-  logic signed [CONST_BITS-1:0]  weighted_h1;
-  logic signed [CONST_BITS-1:0]  weighted_gap;
+  // 32L - 16 h1 - w L + 2 w h1 + Tee + 2 for a double, as w (L - h1) = w L - w h1
+  logic [METRIC_BITS-1:0]        level_wide;
+  logic [METRIC_BITS-1:0]        weighted_size;
+  logic [METRIC_BITS-1:0]        weighted_level;
+  logic [METRIC_BITS-1:0]        single_next;
+  logic [METRIC_BITS-1:0]        double_next;
+  logic                          level_negated;
 
   always_comb begin
-    level_wide = CONST_BITS'(block_level);
-    gap = level_wide - CONST_BITS'(h1_wide);
-    weighted_h1 = weight_on ? CONST_BITS'(h1_size) <<< weight_shift : '0;
-    weighted_gap = '0;
-    if (weight_on) begin
-      weighted_gap = block_h1[COEF_BITS-1] ? -(gap <<< weight_shift) : gap <<< weight_shift;
-    end
+    logic [2*METRIC_BITS-1:0] first;
+    logic [2*METRIC_BITS-1:0] second;
+    logic [2*METRIC_BITS-1:0] third;
+    logic [2*METRIC_BITS-1:0] fourth;
+    level_wide = METRIC_BITS'(block_level);
+    weighted_size = weight_on ? METRIC_BITS'(h1_size) << weight_shift : '0;
+    level_negated = weight_on & ~block_h1[COEF_BITS-1];
+    weighted_level = weight_on ? (level_wide << weight_shift) ^ {METRIC_BITS{level_negated}} : '0;
+
+    first = save_carry(level_wide << 4, weighted_size, METRIC_BITS'(block_threshold));
+    single_next = fast_add(first[METRIC_BITS-1:0], first[2*METRIC_BITS-1:METRIC_BITS]);
+
+    first = save_carry(level_wide << 5, ~(METRIC_BITS'(h1_wide) << 4), weighted_level);
+    second = save_carry(first[METRIC_BITS-1:0], first[2*METRIC_BITS-1:METRIC_BITS], weighted_size << 1);
+    third = save_carry(second[METRIC_BITS-1:0], second[2*METRIC_BITS-1:METRIC_BITS], METRIC_BITS'(block_threshold));
+    fourth = save_carry(third[METRIC_BITS-1:0], third[2*METRIC_BITS-1:METRIC_BITS],
+                        {{(METRIC_BITS-2){1'b0}}, 2'd3} + {{(METRIC_BITS-1){1'b0}}, level_negated});
+    double_next = fast_add(fourth[METRIC_BITS-1:0], fourth[2*METRIC_BITS-1:METRIC_BITS]);
   end
 
   logic                                  margin_clk;
   logic                                  weight_negative;
   logic                                  margin_weight_on;
   logic [2:0]                            margin_shift;
-  logic signed [CONST_BITS-1:0]          single_margin;
-  logic signed [CONST_BITS-1:0]          double_margin;
+  logic signed [METRIC_BITS-1:0]         single_margin;
+  logic signed [METRIC_BITS-1:0]         double_margin;
 
   eq_clock_gate u_margin_gate (
     .clk       (clk),
@@ -133,9 +144,8 @@ module eq_eepp
     weight_negative <= block_h1[COEF_BITS-1];
     margin_weight_on <= weight_on;
     margin_shift <= weight_shift;
-    single_margin <= (level_wide <<< 4) + weighted_h1 + CONST_BITS'(block_threshold);
-    double_margin <= (level_wide <<< 4) + (gap <<< 4) - weighted_gap + weighted_h1 + CONST_BITS'(block_threshold)
-                   + CONST_BITS'(2);
+    single_margin <= single_next;
+    double_margin <= double_next;
   end
 
   // errors limited to 12 bits, 16 r[j] and |w| r[j], the latter 0 past the window
