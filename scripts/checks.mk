@@ -8,11 +8,14 @@ FLAT_MODES = func shift bist
 FLAT_CORNERS = SS FF
 FLAT_LOGS ?= build/checks
 
-.PHONY: check-fourstate check-scan check-spares check-pins check-targets check-flat check-flat-parasitics check-pair check-boundary \
+.PHONY: check-fourstate check-eepp check-scan check-spares check-pins check-targets check-flat check-flat-parasitics check-pair check-boundary \
 	boundary-tables power-activity checks signoff
 
 check-fourstate:
 	scripts/check_fourstate.sh
+
+check-eepp:
+	scripts/check_eepp.sh
 
 check-scan:
 	python3 scripts/check_scan.py engine
@@ -134,7 +137,7 @@ build/checks:
 
 checks:
 	@status=0; \
-	for check in check-fourstate check-scan check-spares check-pins power-activity check-targets check-flat check-pair check-boundary; do \
+	for check in check-fourstate check-eepp check-scan check-spares check-pins power-activity check-targets check-flat check-pair check-boundary; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
