@@ -128,8 +128,7 @@ module eq_eepp
 
   logic                                  margin_clk;
   logic                                  weight_negative;
-  logic                                  margin_weight_on;
-  logic [2:0]                            margin_shift;
+  logic [4:0]                            margin_shift;
   logic signed [METRIC_BITS-1:0]         single_margin;
   logic signed [METRIC_BITS-1:0]         double_margin;
 
@@ -142,8 +141,7 @@ module eq_eepp
 
   always_ff @(posedge margin_clk) begin
     weight_negative <= block_h1[COEF_BITS-1];
-    margin_weight_on <= weight_on;
-    margin_shift <= weight_shift;
+    margin_shift <= weight_on ? 5'b00001 << weight_shift : 5'b00000;
     single_margin <= single_next;
     double_margin <= double_next;
   end
@@ -166,7 +164,10 @@ module eq_eepp
         limited[i] = {~positive[i], {(LIMIT_BITS-1){positive[i]}}};
       end
       own[i] = TERM_BITS'(limited[i]) <<< 4;
-      feedback[i] = margin_weight_on ? TERM_BITS'(limited[i]) <<< margin_shift : '0;
+      feedback[i] = '0;
+      for (int k = 0; k <= 4; k++) begin
+        feedback[i] = feedback[i] | (TERM_BITS'(limited[i]) <<< k) & {TERM_BITS{margin_shift[k]}};
+      end
     end
     feedback[WINDOW] = '0;
   end
