@@ -396,6 +396,8 @@ for 255 cycles, such a block stays in its engine over the test and keeps its inp
 entry in the order queue. Its remaining strobes go out when its beats come, during or after the test. Its engine
 starts it only after the test and the clear that follows, and it is then equalized and delivered in order, with its
 gradients in the set that its epoch parity names. Its credit returns when its last window has been read, as usual.
+When such a block is the first of a new epoch at its engine, that engine swaps only after the test, so the readout
+of the epoch before falls due after the test and reads the sets that the test has cleared.
 
 The test lasts from the write of ``BIST[0]`` until ``BIST[0]`` falls, at most the sum of these parts:
 
