@@ -59,7 +59,8 @@
       "+test=bist_fault",
       "+test=epoch_change",
       "+test=reset_access",
-      "+test=short_reset"
+      "+test=short_reset",
+      "+test=post_cursor"
     ]
   },
   "spec": "doc/specification.rst",
