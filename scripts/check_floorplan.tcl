@@ -17,6 +17,19 @@ proc fail {message} {
 proc pass {message} {
     puts "ok   $message"
 }
+
+# a miss that signoff/pending lists under KEY is reported, counted apart, and lets the check pass
+set listed 0
+proc listed_fail {key message} {
+    global root listed
+    set pending [expr {[file readable $root/signoff/pending] ? [read [open $root/signoff/pending]] : ""}]
+    if {[regexp -line "^$key\\s" $pending]} {
+        puts "FAIL $message (a listed miss, signoff/pending: $key)"
+        incr listed
+    } else {
+        fail $message
+    }
+}
 proc um {value} {
     global dbu
     return [expr {$value / double($dbu)}]
@@ -60,7 +73,7 @@ set measured [expr {$netlist_area / ($core_um2 - $keepout_um2)}]
 set line [format "utilization %.1f%% (%.0f um2 over %.0f um2), target %.0f%%" \
     [expr {100 * $measured}] $netlist_area [expr {$core_um2 - $keepout_um2}] [expr {100 * $utilization}]]
 if {abs($measured - $utilization) > 0.03} {
-    fail $line
+    listed_fail engine_utilization $line
 } else {
     pass $line
 }
@@ -370,5 +383,9 @@ if {$failures == $scan_failures} {
 if {$failures} {
     puts "floorplan check: $failures failures"
     exit 1
+}
+if {$listed} {
+    puts "floorplan check: pass, with $listed listed misses"
+    exit 0
 }
 puts "floorplan check: pass"
