@@ -18,14 +18,15 @@ proc pass {message} {
     puts "ok   $message"
 }
 
-# a miss that signoff/pending lists under KEY is reported, counted apart, and lets the check pass
-set listed 0
+# a miss that signoff/pending lists under KEY is reported and counted apart: it lets the check
+# exit 0, and the last line names it as an open target
+set listed {}
 proc listed_fail {key message} {
     global root listed
     set pending [expr {[file readable $root/signoff/pending] ? [read [open $root/signoff/pending]] : ""}]
     if {[regexp -line "^$key\\s" $pending]} {
         puts "FAIL $message (a listed miss, signoff/pending: $key)"
-        incr listed
+        lappend listed $key
     } else {
         fail $message
     }
@@ -384,8 +385,8 @@ if {$failures} {
     puts "floorplan check: $failures failures"
     exit 1
 }
-if {$listed} {
-    puts "floorplan check: pass, with $listed listed misses"
+if {[llength $listed]} {
+    puts "floorplan check: open targets, listed in signoff/pending: [join $listed {, }]"
     exit 0
 }
 puts "floorplan check: pass"

@@ -236,8 +236,15 @@ def main():
         except Exception as error:  # a crash is a failure of that target, and the rest still run
             target(measure.__name__, "-", "-", False, f"could not run: {error}")
     failed = results.count(False)
-    print(f"check-targets {'PASS' if not failed else 'FAIL'}: {failed} of {len(results)} targets fail"
-          + (f", {len(listed)} listed misses ({', '.join(listed)})" if listed else ""))
+    if failed:
+        verdict = "FAIL"
+    elif listed:
+        verdict = "OPEN"
+    else:
+        verdict = "PASS"
+    # a listed miss is not met: the last line names it as an open target, never as a pass
+    print(f"check-targets {verdict}: {failed} of {len(results)} targets fail"
+          + (f"; open targets, listed in signoff/pending: {', '.join(listed)}" if listed else ""))
     return 1 if failed else 0
 
 

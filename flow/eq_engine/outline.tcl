@@ -1,7 +1,7 @@
 # run as "tclsh outline.tcl die|core|halo_x|halo_y" it prints the figure for make
 
 # standard-cell area of the synthesized netlist (1_2_yosys.v), um2
-set std_cell_area 4381.0
+set std_cell_area 4750.0
 set utilization 0.54
 
 # fakeram7_64x256, two stacked against the east edge, pins facing west
