@@ -240,9 +240,11 @@ Memory BIST
 The sixteen SRAMs are tested at speed through the ring, in the ``bist`` mode of the SDC:
 
 1. Write 1 to ``BIST[0]`` (address 0x07). Every block is dropped from this write until the test ends.
-2. Poll ``BIST`` until bit 0 reads 0. The test ends within about 1,580 ``clk`` cycles at FFE_TAPS = 4, whether or
-   not beats come. It drains the blocks in flight and at most one readout, then each engine runs March C- on both
-   its SRAMs at once in 640 cycles and clears them in 64, as the specification's Memory test section details.
+2. Poll ``BIST`` until bit 0 reads 0. The test ends within about 2,100 ``clk`` cycles at FFE_TAPS = 4 (2,300 at
+   FFE_TAPS = 7) with the slowest input that still counts as running, one beat every 254 cycles, and within about
+   1,580 once the input has stopped. It drains the blocks in flight and at most one readout, then each engine runs
+   March C- on both its SRAMs at once in 640 cycles and clears them in 64, as the specification's Memory test section
+   details.
 3. Read ``BIST[15:8]``: bit ``8 + e`` is set when engine ``e`` failed. ``STATUS[1]`` and ``STATUS[2]`` give done and
    failed.
 

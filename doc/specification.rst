@@ -404,18 +404,21 @@ The test lasts from the write of ``BIST[0]`` until ``BIST[0]`` falls, at most th
 ==========  =====================================================================================================
 part        cycles
 ==========  =====================================================================================================
-drain       about 50 for the blocks in flight, or up to 255 after the last beat while a block lacks beats, and at
-            most one readout, ``(F + 1) x 64``, with about 25 more for the swaps that make it due
+drain       about 50 for the blocks in flight. While a block lacks beats, until its beats have come or no beat has
+            come for 255 cycles, so up to three gaps of less than 255 cycles. Then at most one readout,
+            ``(F + 1) x 64``, with about 25 more for the swaps that make it due
 March C-    640, ten operations on each of 64 words
 clear       64
 handshake   about 20 for the select, the results and the credits to cross the spine
 ==========  =====================================================================================================
 
-At T = 4 this is about 1,580 cycles, and at T = 7 about 1,770.
+With the slowest input that still counts as running, one beat every 254 cycles, this is about 2,100 cycles at
+T = 4 and about 2,300 at T = 7. When the input has stopped, the drain waits 255 cycles once: about 1,580 cycles at
+T = 4 and 1,770 at T = 7. With beats in every cycle, about 1,380 and 1,570.
 
 The epoch block count holds from the write of ``BIST[0]`` until the test ends, while block numbers, ``BLOCK_COUNT``
-and ``DROP_COUNT`` go on. A test can drop blocks for about 1,600 cycles, longer than the shortest epoch, and a
-boundary inside it could leave some engines without a block of the new epoch. With the hold, every engine starts a
+and ``DROP_COUNT`` go on. A test can drop blocks for about 2,100 cycles at T = 4, longer than the shortest epoch, and
+a boundary inside it could leave some engines without a block of the new epoch. With the hold, every engine starts a
 block of every epoch, and a readout that falls due during the test runs after it.
 
 Scan and test mode
