@@ -527,10 +527,10 @@ Sizes
 ~~~~~
 
 ``FFE_TAPS`` is 4, the accepted value that brings the engine nearest its planned 25,000 cells: the flow's
-synthesis gives 32,406 cells at 4 taps and 38,105 at 5. The engine's outline is derived from the synthesized
-standard-cell area at 54% utilization of the core less the SRAMs and their halos (``flow/eq_engine/outline.tcl``),
-and its width is chosen so that the top stays 2:1. For the area of 4,381 um2 this gives an engine of 56.16 x 211.95
-um. The two SRAMs stand stacked at the north end against the east edge, pins facing west into the accumulator
+synthesis gives 35,625 cells at 4 taps (make-signoff-10) and 41,016 at 5 (taps5-synth-1). The engine's outline is
+derived from the synthesized standard-cell area at 54% utilization of the core less the SRAMs and their halos
+(``flow/eq_engine/outline.tcl``), and its width is chosen so that the top stays 2:1. For the area of 4,750 um2 this
+gives an engine of 57.78 x 218.16 um (12,605 um2). The two SRAMs stand stacked at the north end against the east edge, pins facing west into the accumulator
 logic, with 0.96 um (20 M4 tracks) between them, since the upper SRAM's ``rd_out[0]`` pin lies 48 nm above its
 bottom edge and can't be reached cleanly beside the lower SRAM's obstruction. The datapath lies in the south part
 next to the broadcast and result pins.
