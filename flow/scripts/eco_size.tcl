@@ -110,6 +110,9 @@ proc nets_over {pins} {
     foreach name $pins {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
             utl::warn FLW 979 "eco size: pin $name of the slew report not found, left"
             continue
         }
@@ -206,7 +209,12 @@ for {set pass 0} {$pass < 3 && [llength $pins]} {incr pass} {
                 lappend loads $iterm
             }
         }
-        if {$driver_iterm eq "" || ![llength $loads] || [llength [$net getBTerms]]} {
+        # An output port's net keeps the port's name, so its driver takes a
+        # larger drive and no repeater: the port buffer that the flow puts
+        # beside the engine's pin drives the long wire to the port itself
+        # (make-signoff-10: output600, a BUFx2 122 um from scan_out[24], 344 ps at SS).
+        set port_net [llength [$net getBTerms]]
+        if {$driver_iterm eq "" || (![llength $loads] && !$port_net)} {
             continue
         }
         set inst [$driver_iterm getInst]
@@ -215,18 +223,21 @@ for {set pass 0} {$pass < 3 && [llength $pins]} {incr pass} {
             continue
         }
         lassign [location $driver_iterm] dx dy
-        set cx 0
-        set cy 0
-        foreach iterm $loads {
-            lassign [location $iterm] x y
-            set cx [expr {$cx + $x}]
-            set cy [expr {$cy + $y}]
+        set span 0
+        if {[llength $loads]} {
+            set cx 0
+            set cy 0
+            foreach iterm $loads {
+                lassign [location $iterm] x y
+                set cx [expr {$cx + $x}]
+                set cy [expr {$cy + $y}]
+            }
+            set cx [expr {$cx / [llength $loads]}]
+            set cy [expr {$cy / [llength $loads]}]
+            set span [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
         }
-        set cx [expr {$cx / [llength $loads]}]
-        set cy [expr {$cy / [llength $loads]}]
-        set span [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]
         set master [[$inst getMaster] getName]
-        if {$span > $distance && [lsearch -exact $repeaters $inst_name] < 0} {
+        if {!$port_net && $span > $distance && [lsearch -exact $repeaters $inst_name] < 0} {
             set share [expr {[llength $loads] > 1 ? 1.0 : 0.5}]
             lassign [outside_macros [expr {round($dx + ($cx - $dx) * $share)}] [expr {round($dy + ($cy - $dy) * $share)}]] x y
             set x [expr {$x / double($dbu)}]
