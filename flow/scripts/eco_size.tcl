@@ -108,15 +108,16 @@ utl::info FLW 980 [format "eco size: %d pins over %.0f ps" [llength $pins] [expr
 proc nets_over {pins} {
     set result [dict create]
     foreach name $pins {
+        # get_nets takes no port, so a port's net is found by the port's name
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            set pin [get_ports -quiet $name]
-        }
-        if {$pin eq ""} {
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } else {
             utl::warn FLW 979 "eco size: pin $name of the slew report not found, left"
             continue
         }
-        set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} {
             continue
         }

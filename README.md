@@ -191,7 +191,10 @@ The RTL is frozen as of commit 6cd3f81, its last change, with the first full pas
 review or a failing test, named in its commit (Leshan-EQ specification, section RTL freeze). The one change made with
 the freeze, an assertion in eq_acc that now waits for a first reset, came from the top's gate-level runs. Release
 1.3's revision (rtl/eq_revision.sv, instantiated in eq_csr) has the architecture plan's section Spare cells and
-metal-only changes as its reason; `ID` reads as before.
+metal-only changes as its reason; `ID` reads as before. The mends of release 1.2's five design faults (b0c0a60 for
+the memory test, the BIST results and the bridge's hold counter; d88edfa, 5da81c6 and eb253fe for the error-event
+post-processor) each name the failing test that is their reason, and each of those tests fails on the RTL before the
+mend.
 
 ## Building and testing
 
@@ -220,7 +223,7 @@ commits change records and documents only.
 | `make top-finish` | top to GDS against the engine's delivered views (built first from the routed engine with signoff's extraction, and checked), with the same ECO |
 | `make top-eco` | the top's three ECO stages alone, from its routed database (5_3_fillcell.odb), when only they changed; the slew and hold ECO runs again, up to twice, if the router stops on DRT-1231 |
 | `make top-place`, `top-check` | top through placement, floorplan check with the spine wire count |
-| `make checks` | four-state reset simulation, scan shift simulation, the spare check of both levels (check-spares), outline, pins and pin order against release 1.2 (check-pins), the power virus against the workload (whole block and one engine), flat timing, targets that sign-off does not measure, the top with both engine views of a corner (check-pair), the top's analysis against flat timing through the engine pins (check-boundary) |
+| `make checks` | four-state reset simulation, scan shift simulation, the spare check of both levels (check-spares), outline, pins and pin order against make-signoff-10's layout (check-pins, runs/pins-make-signoff-10), the power virus against the workload (whole block and one engine), flat timing, targets that sign-off does not measure, the top with both engine views of a corner (check-pair), the top's analysis against flat timing through the engine pins (check-boundary) |
 | `make eco-pick`, `eco-metal`, `eco-signoff`, `eco-engine-into-top` | the metal-only change flow on a released level: patches from the released database, the stage that applies a patch as a flow variant (fingerprint check, incremental route with the DRT-1231 retry, report, GDS, mask comparison), the change's own sign-off, and a changed engine in a copy of the released top (doc/integration.rst, section Spare cells and metal-only changes) |
 | `make handoff` | the hand-off views of both levels and their check (see above); `-j9` runs the eighteen timing sessions side by side |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the checks; under `make -j6` the engine's sign-off runs beside the top's build on `SIGNOFF_ENGINE_CORES` cores, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv (make-signoff-7 ran `make -j6 signoff NUM_CORES=12 SIGNOFF_ENGINE_CORES=3 SIGNOFF_ARGS=--record`) |
