@@ -29,8 +29,8 @@ check-spares-%: | build/checks
 	    { echo "spare check $*: FAIL: no verdict, see build/checks/spares_$*.log"; status=1; }; exit $$status
 
 # outline, pins, pin order and macro places of both levels, and the engine's abstract, against
-# release 1.2's (runs/pins-1.2, written by scripts/pin_table.tcl from release 1.2's floorplans)
-PINS_BEFORE = runs/pins-1.2
+# make-signoff-10's (runs/pins-make-signoff-10, written by scripts/pin_table.tcl from that run's final databases)
+PINS_BEFORE = runs/pins-make-signoff-10
 check-pins: | build/checks
 	@status=0; mkdir -p build/checks/pins; \
 	for table in engine:$(ENGINE_RESULTS)/6_final.odb top:$(TOP_RESULTS)/6_final.odb; do \
