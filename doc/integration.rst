@@ -7,22 +7,27 @@ with two ``fakeram7_64x256`` SRAMs each, and its own spine logic along the south
 runs its core clock at 1.0 GHz at SS, 0.63 V, 100 C.
 
 The views are built by ``make handoff`` from the routed databases that signoff judged (see Timing models). Unless
-stated otherwise, the figures below come from release 1.2: the top of run leshan_eq-route-11, judged by run
-leshan_eq-signoff-14, on the engine of run eq_engine-route-12, judged by run eq_engine-signoff-13, all four parts of
-the one ``make signoff`` from a clean checkout named make-signoff-7 in the run table, and the views of run
-handoff-2 on those builds. Where a figure is release 1.1's (make-signoff-6, handoff-1), it says so. Both levels are signed off (SIGNOFF PASS); what stays open is listed under Open items.
+stated otherwise, the figures below come from the ``make signoff`` run make-signoff-10, which laid out both levels
+from commit 28a608c: the engine of run eq_engine-route-15, judged by run eq_engine-signoff-16, with its views of run
+eq_engine-views-3, and the top of run leshan_eq-eco-5, judged by run leshan_eq-signoff-18. leshan_eq-eco-5 is
+make-signoff-10's routed top (leshan_eq-route-14) with its ECO stages run again by the mended slew and hold ECO
+script, which resizes and adds a few cells in the spine and keeps the outline, pins, bumps and grid. The top's views
+of that database (handoff-3) have not been checked yet, so the figures that come from the top's views (the clock
+sinks, the register ring's port figures and the top's view check) are release 1.2's, from handoff-2, and are not
+renewed. Where a figure is from release 1.2 (make-signoff-7, handoff-2) or release 1.1 (make-signoff-6, handoff-1),
+it says so. Both levels pass signoff (SIGNOFF PASS), and what stays open is listed under Open items.
 
 Outline and pins
 ----------------
 
-The outline is a 542.592 x 271.296 um rectangle with its origin at the lower left corner. The eight engines
-(56.16 x 211.95 um each) stand in one row along the north side, 10.37 um apart, and the spine fills the 59.09 um
-below them. Every signal pin lies on the south edge.
+The outline is a 552.42 x 276.21 um rectangle with its origin at the lower left corner. The eight engines
+(57.78 x 218.16 um each) stand in one row along the north side, 10.04 um apart and 9.94 um from the west and east
+edges, and the spine fills the 58.03 um below them. Every signal pin lies on the south edge.
 
 ================  ===================================================================================
 item              value
 ================  ===================================================================================
-outline           542.592 x 271.296 um, LEF class BLOCK
+outline           552.42 x 276.21 um, LEF class BLOCK
 signal pins       611, all on M5, 0.024 x 0.192 um, from y = 0 into the block
 pin pitch         0.096 um (two M5 tracks), 0.96 um on either side of the five centre pins
 pin band          y = 0 to 1.08 um along the whole south edge, with no rows and no power grid
@@ -31,9 +36,8 @@ power layers      M8 and M9 carry VDD and VSS only
 ================  ===================================================================================
 
 The pins are in the order that the gearbox and the FEC expect, west to east. Each bus is in index order, bit 0
-westmost. The positions are the pin centres in the routed top as first measured on leshan_eq-route-3; the pin
-placement has not changed since: the abstracts of handoff-1 and handoff-2 put all 611 signal pins on M5, 0.024 x 0.192 um from
-y = 0, in the x ranges of the table below (read from its pin shapes).
+westmost. The x ranges in the table below are the pin centres, read from the pin shapes of leshan_eq-eco-5's final
+database, which puts all 611 signal pins on M5, 0.024 x 0.192 um from y = 0.
 
 =======================  ========================================================================  ==================
 group                    pins, west to east                                                        x of the pins (um)
@@ -41,10 +45,10 @@ group                    pins, west to east                                     
 west scan                ``scan_in[c]``, ``scan_out[c]`` in pairs for c = 0 to 15, 32, 33 and 36   1.980 to 5.532
 ring                     ``ring_in_valid``, ``ring_in_data[0:7]``, ``ring_out_valid``,             5.628 to 7.260
                          ``ring_out_data[0:7]``
-samples                  ``adc_data[0:383]``, ``adc_valid``                                        231.564 to 268.428
-centre                   ``rst_n``, ``clk``, ``scan_en``, ``ring_clk``, ``ring_rst_n``              269.388 to 273.228
-decisions                ``fec_valid``, ``fec_data[0:127]``                                        274.188 to 286.476
-east scan                ``scan_in[c]``, ``scan_out[c]`` in pairs for c = 34, 35 and 16 to 31      537.228 to 540.588
+samples                  ``adc_data[0:383]``, ``adc_valid``                                        236.460 to 273.324
+centre                   ``rst_n``, ``clk``, ``scan_en``, ``ring_clk``, ``ring_rst_n``              274.284 to 278.124
+decisions                ``fec_valid``, ``fec_data[0:127]``                                        279.084 to 291.372
+east scan                ``scan_in[c]``, ``scan_out[c]`` in pairs for c = 34, 35 and 16 to 31      547.068 to 550.428
 =======================  ========================================================================  ==================
 
 The retimer reaches every pin from the south on M5, or on M4 and M6 through a via at the pin. Inside the block the
@@ -55,20 +59,20 @@ spine wiring use every layer there. The block needs no halo of its own beyond it
 Supply
 ------
 
-VDD and VSS enter from bumps over the block, in a checkerboard of 50 um pitch centred on the outline: 10 columns
-by 5 rows, 25 bumps of each net, with the south-west bump (VDD) at (46.296, 35.648) um. Under each bump column, M9
+VDD and VSS enter from bumps over the block, in a checkerboard of 50 um pitch centred on the outline: 11 columns
+by 5 rows, 28 VDD and 27 VSS bumps, with the south-west bump (VDD) at (26.21, 38.105) um. Under each bump column, M9
 straps 1.6 um wide alternate VDD and VSS every 5 um, so that every bump has two straps of its own net under its
 16 um pad. M8 straps run across them in the same way, 27 of each net. The M9 straps are the supply pins of the
 abstract. The bump plan that signoff uses (``signoff/leshan_eq.bumps.toml``, written by
 ``flow/leshan_eq/bumps.tcl`` from the floorplan) feeds each rail at three points on each of the two own-net straps
-under every bump, 150 points a net.
+under every bump, 168 points for VDD and 162 for VSS.
 
 ===========  ====================================================================================
 item         value
 ===========  ====================================================================================
-VDD pins     54 M9 straps, 1.6 um wide, from y = 8.428 to 270.028 um, 10 um apart, the first at x = 7.996 um
-VSS pins     54 M9 straps, the same, offset 5 um from the VDD straps
-bumps        VDD and VSS in a 50 um checkerboard, 25 of each, as the block's grid expects them
+VDD pins     55 M9 straps, 1.6 um wide, from y = 10.885 to 272.485 um, 10 um apart, the first at x = 7.910 um
+VSS pins     55 M9 straps, the same, each 5 um west of a VDD strap and from y = 5.885 to 267.485 um
+bumps        VDD and VSS in a 50 um checkerboard, 28 VDD and 27 VSS, as the block's grid expects them
 feed         M9 and M8 to M7 straps over spine and engines, the engines' M6 pins, M5 straps every 2.7 um
              and M6 straps in the spine, M1 and M2 rails
 ===========  ====================================================================================
@@ -78,23 +82,23 @@ bumps. Since the drop is linear in the load, signoff holds the drop at the virus
 0.6% inside the engine and 1.8% at the top. The drop in the retimer's own network up to the bumps is not part of
 it and must be budgeted by the chip on top of the block's 3%.
 
-========================================  =========  =======================================  ======================
-figure                                    limit      measured                                 run
-========================================  =========  =======================================  ======================
-top power at the virus load (TT)                     184.4 mW, each engine at 21.07 mW        leshan_eq-signoff-14
-engine power at the virus load (TT)                  21.1 mW, 11.7 mW of it in its two SRAMs  eq_engine-signoff-13
-drop inside the engine, VDD               0.6%       0.28% (1.97 mV)                          eq_engine-signoff-13
-drop inside the engine, VSS               0.6%       0.26% (1.81 mV)                          eq_engine-signoff-13
-drop at the top, VDD                      1.8%       0.88% (6.16 mV), at u_engine2            leshan_eq-signoff-14
-drop at the top, VSS                      1.8%       0.96% (6.70 mV), in the spine's middle   leshan_eq-signoff-14
-both levels                               2.4%       1.24%                                    check-targets-8
-========================================  =========  =======================================  ======================
+========================================  =========  =========================================  ======================
+figure                                    limit      measured                                   run
+========================================  =========  =========================================  ======================
+top power at the virus load (TT)                     190.0 mW, each engine at 21.76 mW          leshan_eq-signoff-18
+engine power at the virus load (TT)                  21.76 mW, 11.65 mW of it in its two SRAMs  eq_engine-signoff-16
+drop inside the engine, VDD               0.6%       0.38% (2.69 mV)                            eq_engine-signoff-16
+drop inside the engine, VSS               0.6%       0.34% (2.36 mV)                            eq_engine-signoff-16
+drop at the top, VDD                      1.8%       0.95% (6.62 mV), in the spine's middle     leshan_eq-signoff-18
+drop at the top, VSS                      1.8%       0.96% (6.69 mV), in the spine's middle     leshan_eq-signoff-18
+both levels                               2.4%       1.34%                                      both runs above, added
+========================================  =========  =========================================  ======================
 
 Each SRAM is counted at 3 mW, as the specification asks, by the setting that adds 3 mW to every
 ``fakeram7_64x256`` instance in the engine's power and IR analysis. The top's sign-off ran after the engine's
-had finished, and counts each engine at the 21.07 mW of that run.
-The 184.4 mW at 0.7 V are about 263 mA, or about 11 mA a bump. The block uses 1.24% of the 3% that the
-specification allows from the bumps (at 1.25 times the virus load, 1.55%).
+had finished, and counts each engine at the 21.76 mW of that run. The 190.0 mW at 0.7 V are about 271 mA, or
+about 10 mA a bump (9.7 mA on each of the 28 VDD bumps and 10.1 mA on each of the 27 VSS bumps). The block uses
+1.34% of the 3% that the specification allows from the bumps (at 1.25 times the virus load, 1.68%).
 
 Clocks
 ------
@@ -126,31 +130,32 @@ that the SDC's BUFx4 gives it, the SDC's derates, the earliest and latest of the
 =============  ====================  ===========  ===========  ===========
 clock          figure                SS           TT           FF
 =============  ====================  ===========  ===========  ===========
-``clk``        mean register         524.8 ps     392.4 ps     317.6 ps
-``clk``        earliest sink         447.2 ps     340.8 ps     279.9 ps
-``clk``        latest sink           607.4 ps     471.9 ps     393.5 ps
-``clk``        register skew         74.0 ps
-``ring_clk``   mean register         83.9 ps      63.9 ps      52.7 ps
-``ring_clk``   earliest sink         68.7 ps      52.6 ps      43.9 ps
-``ring_clk``   latest sink           86.8 ps      66.1 ps      54.9 ps
-``clk``        engine, from its pin  223.8 to     167.8 to     135.9 to
-                                     309.6 ps     237.1 ps     195.4 ps
+``clk``        mean register         516.1 ps     385.0 ps     310.9 ps
+``clk``        earliest sink (1.2)   447.2 ps     340.8 ps     279.9 ps
+``clk``        latest sink (1.2)     607.4 ps     471.9 ps     393.5 ps
+``clk``        register skew         56.9 ps
+``ring_clk``   mean register         84.1 ps      63.9 ps      52.7 ps
+``ring_clk``   earliest sink (1.2)   68.7 ps      52.6 ps      43.9 ps
+``ring_clk``   latest sink (1.2)     86.8 ps      66.1 ps      54.9 ps
+``clk``        engine, from its pin  222.6 to     167.3 to     135.5 to
+                                     309.1 ps     237.0 ps     195.4 ps
 =============  ====================  ===========  ===========  ===========
 
-The mean arrivals and the skew are signoff's figures for the top's own registers (leshan_eq-signoff-14); the
-sinks and the engine's range from its pin are the views' arcs (handoff-2, scripts/integration_figures.py for the
-top). The
-earliest and latest ``clk`` sinks are estimates, because the engines' registers count with the insertion that the
-engines' views give from their pins. Each engine's ``clk`` pin has a buffer of its own in the spine, and inside the
-engine the pin drives one root buffer. From its pin, an engine clocks its registers at a mean of 262.6, 196.0 and
-158.3 ps at SS, TT and FF (eq_engine-signoff-13). At the root of the top's register tree a chain of nine
-``BUFx12`` delay buffers (``delaybuf_39_clk`` to ``delaybuf_47_clk``; the last drives its output 232.4 ps after
-the edge at the port, at SS without derates on signoff's extraction, scripts/clock_census.tcl on
-leshan_eq-route-11) holds the top's registers back to the engines' insertion. The flow's balance step
-(flow/leshan_eq/after_cts.tcl) sizes that chain to the engines' mean register arrival, read from the views'
-clock tree arcs, and puts u_adapt's nine clock gates on taps of the register tree. Without derates the top's
-registers spread 75.0 ps at SS (65.4 ps at FF), against the 50 ps aim of the clock plan; the latest leaf is 58 ps
-after the mean (see Open items). Release 1.1 had twelve buffers and 123.0 ps of register skew in sign-off.
+The mean arrivals and the skew are signoff's figures for the top's own registers (leshan_eq-signoff-18), and the
+engine's range from its pin is the engine's view arcs at the routed transition (eq_engine-views-3). The earliest and
+latest sinks, marked 1.2, are release 1.2's top view arcs (handoff-2, scripts/integration_figures.py). They are not
+renewed for leshan_eq-eco-5, whose views are not yet checked. The earliest and latest ``clk`` sinks are estimates,
+because the engines' registers count with the insertion that the engines' views give from their pins. Each engine's
+``clk`` pin has a buffer of its own in the spine, and inside the engine the pin drives one root buffer. From its
+pin, an engine clocks its registers at a mean of 261.9, 195.5 and 157.8 ps at SS, TT and FF (eq_engine-signoff-16).
+At the root of the top's register tree a chain of nine ``BUFx12`` delay buffers (``delaybuf_38_clk`` to
+``delaybuf_46_clk``) holds the top's registers back to the engines' insertion. The last of them drives its output
+232.5 ps after the edge at the port in the late analysis, at SS without derates (clock-census-1, scripts/clock_census.tcl on
+leshan_eq-eco-5 with the parasitics of leshan_eq-signoff-18). The flow's balance step (flow/leshan_eq/after_cts.tcl)
+sizes that chain to the engines' mean register arrival, read from the views' clock tree arcs, and puts u_adapt's
+nine clock gates on taps of the register tree. Without derates the top's registers spread 60.2 ps at SS (40.8 ps at
+FF) in the same census, against the 50 ps aim of the clock plan, and the latest leaf is 28.4 ps after the mean (see
+Open items).
 
 Resets
 ------
@@ -207,9 +212,11 @@ figure                                   SS           TT           FF
 ``ring_in_*`` hold                       -51.9        -39.6        -30.6
 =======================================  ===========  ===========  ===========
 
-These are the routed top's own figures (handoff-2, the worst port of each group over the three modes and both
-transitions, scripts/integration_figures.py), which the views match within the view check's bound (Timing
-models). Hold between neighbours is then met for a ``ring_clk`` skew of up to about 210 ps at FF, less the wire, and setup leaves about 8.8 ns of the 10 ns period to the wire between blocks.
+These are release 1.2's routed top's own figures (handoff-2 on leshan_eq-route-11, the worst port of each group
+over the three modes and both transitions, scripts/integration_figures.py), which its views match within the view
+check's bound (Timing models). They are not renewed for leshan_eq-eco-5, whose views are not yet checked. With
+these figures, hold between neighbours is met for a ``ring_clk`` skew of up to about 210 ps at FF, less the wire,
+and setup leaves about 8.8 ns of the 10 ns period to the wire between blocks.
 
 Scan and test mode
 ------------------
@@ -218,13 +225,13 @@ The block has 37 scan chains. Chain ``4e + c`` is chain ``c`` of engine ``e`` (c
 the top's core chains, and chain 36 is the ring chain on ``ring_clk``. ``TEST_CONTROL`` and the synchronizers are on
 no chain.
 
-==========  ==============  ============  ===========================================
+==========  ==============  ============  =============================================
 chains      clock           flops         count from
-==========  ==============  ============  ===========================================
-0 to 31     ``clk``         1,245, 1,246  each engine's four chains, eq_engine-route-12
-32 to 35    ``clk``         1,053, 1,054  leshan_eq-route-11
-36          ``ring_clk``    67            leshan_eq-route-11
-==========  ==============  ============  ===========================================
+==========  ==============  ============  =============================================
+0 to 31     ``clk``         1,265         each engine's four chains, eq_engine-route-15
+32 to 35    ``clk``         1,055, 1,056  leshan_eq-eco-5, 1,056 on chain 35
+36          ``ring_clk``    67            leshan_eq-eco-5
+==========  ==============  ============  =============================================
 
 The scan flops have an inverting output, so a chain inverts its data or not with its length, as the scan stitch
 reports it. To enter test mode, write 1 to ``TEST_CONTROL`` (address 0x80) over the ring before shifting. Test
@@ -250,14 +257,16 @@ The sixteen SRAMs are tested at speed through the ring, in the ``bist`` mode of 
 
 After the test each engine clears its SRAMs and returns its credits, and traffic resumes without a reset. The
 SRAMs are counted at 3 mW each in the engine's power and IR figures above. The testbench's memory-test runs
-pass on the synthesized and final netlists of both levels, in the gate-level runs of eq_engine-signoff-13 and
-leshan_eq-signoff-14 (``bist_fault`` plants a stuck bit in the SRAM models and expects every engine's fail bit,
+pass on the synthesized and final netlists of both levels, in the gate-level runs of eq_engine-signoff-16 and
+leshan_eq-signoff-18 (``bist_fault`` plants a stuck bit in the SRAM models and expects every engine's fail bit,
 then a bit stuck only while ``clk`` is high and expects a pass)::
 
     eq_engine synth/test=bist        passes from seed1, seed2, seed3, ones
+    eq_engine synth/test=bist_fault  passes from seed1, seed2, seed3, ones
     eq_engine final/test=bist        passes from seed1, seed2, seed3, ones
     eq_engine final/test=bist_fault  passes from seed1, seed2, seed3, ones
     leshan_eq synth/test=bist        passes from seed1, seed2, seed3, ones
+    leshan_eq synth/test=bist_fault  passes from seed1, seed2, seed3, ones
     leshan_eq final/test=bist        passes from seed1, seed2, seed3, ones
     leshan_eq final/test=bist_fault  passes from seed1, seed2, seed3, ones
 
@@ -333,18 +342,20 @@ timing at each port, each transition at the port, each mode and each corner, by 
 between the index points (35 ps at the clock pins, 70 ps at the data pins, 11 fF). It fails if a figure is optimistic
 by more than 2 ps or a clock tree arc is more than 2 ps from the routed earliest or latest sink.
 
-In handoff-2 (release 1.2) both levels pass at every corner. The least safe figures are 1.3 ps optimistic at the top
-(the engines' ``scan_in`` chains, setup at the probe at FF, an estimate) and 1.1 ps (``adc_data`` hold at the probe
-at SS), and 0.8 ps at the engine (``res_data`` late clock-to-output at the probe at SS); every clock tree arc is
-within 0.6 ps (top) and 0.5 ps (engine) of the routed sinks. The check's full reports of handoff-2 are
-runs/handoff-2-view-check-leshan_eq.txt and runs/handoff-2-view-check-eq_engine.txt, one row a port group, figure and
-corner. The tables below are release 1.1's (handoff-1), by the same check in the same layout; they are kept for
-their port groups, and handoff-2's reports give the current figures.
+In eq_engine-views-3 the engine's views pass at every corner. The least safe figure is 0.9 ps optimistic
+(``acc_rd_data`` late clock-to-output at the probe at SS). The check writes its full report beside the views
+(``view_check.txt``), one row a port group, figure and corner. The top's views of leshan_eq-eco-5 (handoff-3) have
+not been checked yet, so the top's figures in this section are not renewed. In release 1.2 (handoff-2) the top's
+views passed at every corner, with least safe figures of 1.3 ps optimistic (the engines' ``scan_in`` chains, setup at
+the probe at FF, an estimate) and 1.1 ps (``adc_data`` hold at the probe at SS), and every clock tree arc within 0.6
+ps of the routed sinks. The full reports of handoff-2 are runs/handoff-2-view-check-leshan_eq.txt and
+runs/handoff-2-view-check-eq_engine.txt. The top's table below is release 1.1's (handoff-1), by the same check on
+release 1.1's layout, and is kept for its port groups.
 
-In handoff-1 both levels passed at every corner. Differences are view less routed in ps, with the sign turned for early
-clock-to-output, so that a positive figure is pessimistic; each range runs over the group's ports, both transitions
-and the three modes. The top's rows on the engines' scan chains are estimates, since those paths start or end in
-an engine's view; no port path of either level reaches an SRAM, so no row rests on the SRAM's typical-only view.
+Differences are view less routed in ps, with the sign turned for early clock-to-output, so that a positive figure
+is pessimistic. Each range runs over the group's ports, both transitions and the three modes. The top's rows on the
+engines' scan chains are estimates, since those paths start or end in an engine's view. No port path of either
+level reaches an SRAM, so no row rests on the SRAM's typical-only view.
 
 Top (``leshan_eq``), handoff-1 (release 1.1):
 
@@ -389,31 +400,31 @@ top chains        clock-to-output, early (probe)              -0.0 to +0.7    +0
 top chains        clock-to-output, late (probe)               -0.8 to +0.0    -0.6 to -0.0    -0.5 to -0.0
 ================  ==========================================  ==============  ==============  ==============
 
-Engine (``eq_engine``), handoff-1 (release 1.1; data and control is every port but the scan ports):
+Engine (``eq_engine``), eq_engine-views-3 (data and control is every port but the scan ports):
 
 ================  ==========================================  ==============  ==============  ==============
 ports             figure                                      SS              TT              FF
 ================  ==========================================  ==============  ==============  ==============
-``scan_*``        setup                                       -0.4 to +0.0    -0.2 to +0.1    -0.2 to -0.0
-``scan_*``        hold                                        -0.0 to +0.4    -0.0 to +0.3    +0.0 to +0.2
+``scan_*``        setup                                       -0.5 to +0.0    -0.3 to +0.0    -0.1 to -0.0
+``scan_*``        hold                                        -0.0 to +0.5    -0.0 to +0.3    +0.0 to +0.1
 ``scan_*``        clock-to-output, late                       +0.0 to +0.0    +0.1 to +0.1    +0.0 to +0.0
-``scan_*``        clock-to-output, early                      -0.0 to -0.0    -0.0 to -0.0    -0.0 to -0.0
-``scan_*``        hold (probe)                                -0.5 to +0.5    -0.5 to +0.3    -0.4 to +0.1
-``scan_*``        setup (probe)                               -0.6 to +0.4    -0.4 to +0.6    -0.2 to +0.3
-``scan_*``        clock-to-output, early (probe)              +0.3 to +0.6    +0.4 to +0.5    +0.3 to +0.5
-``scan_*``        clock-to-output, late (probe)               -0.7 to -0.4    -0.6 to -0.3    -0.5 to -0.4
-data and control  setup                                       -0.6 to +0.1    -0.3 to +0.1    -0.3 to -0.0
-data and control  hold                                        -0.0 to +0.7    -0.1 to +0.3    +0.0 to +0.3
+``scan_*``        clock-to-output, early                      -0.0 to -0.0    -0.1 to -0.1    -0.0 to -0.0
+``scan_*``        hold (probe)                                -0.5 to +0.6    -0.5 to +0.4    -0.4 to +0.2
+``scan_*``        setup (probe)                               -0.7 to +0.4    -0.5 to +0.4    -0.3 to +0.3
+``scan_*``        clock-to-output, early (probe)              +0.4 to +0.7    +0.2 to +0.5    +0.3 to +0.4
+``scan_*``        clock-to-output, late (probe)               -0.6 to -0.4    -0.7 to -0.3    -0.4 to -0.4
+data and control  setup                                       -0.5 to +0.0    -0.3 to +0.1    -0.3 to +0.0
+data and control  hold                                        -0.0 to +0.5    -0.1 to +0.3    -0.0 to +0.3
 data and control  clock-to-output, late                       +0.0 to +0.0    +0.1 to +0.1    +0.0 to +0.0
-data and control  clock-to-output, early                      -0.0 to -0.0    -0.0 to -0.0    -0.0 to -0.0
-data and control  hold (probe)                                -0.2 to +0.5    -0.3 to +0.2    -0.2 to +0.2
-data and control  setup (probe)                               -0.6 to +0.1    -0.4 to +0.2    -0.3 to +0.1
-data and control  clock-to-output, early (probe)              +0.3 to +0.7    +0.2 to +0.6    +0.1 to +0.5
-data and control  clock-to-output, late (probe)               -0.7 to -0.3    -0.7 to -0.3    -0.5 to -0.1
+data and control  clock-to-output, early                      -0.0 to -0.0    -0.1 to -0.1    -0.0 to -0.0
+data and control  hold (probe)                                -0.3 to +0.6    -0.3 to +0.4    -0.2 to +0.2
+data and control  setup (probe)                               -0.7 to +0.2    -0.5 to +0.2    -0.3 to +0.2
+data and control  clock-to-output, early (probe)              +0.3 to +0.8    +0.2 to +0.6    +0.1 to +0.5
+data and control  clock-to-output, late (probe)               -0.9 to -0.3    -0.7 to -0.3    -0.6 to -0.2
 ================  ==========================================  ==============  ==============  ==============
 
-The clock tree arcs are within 0.5 ps of the routed earliest and latest sinks at every corner, at the routed
-transition and at the probe, at both levels. The top's ``clk`` arcs are estimates, since its sinks include the
+In eq_engine-views-3 the engine's clock tree arcs are within 0.5 ps of the routed earliest and latest sinks at every
+corner, at the routed transition and at the probe. The top's ``clk`` arcs are estimates, since its sinks include the
 engines' registers at the insertion that the engines' views give from their pins.
 
 Figures that rest on the SRAM's typical-only view are the engine's internal paths into and out of its SRAMs (read
@@ -491,21 +502,25 @@ leaves its cluster incomplete, which the spare check reports against the changed
 Open items
 ----------
 
-Release 1.2 is signed off at both levels (see the README). These items stay open, each with its figure from the
-release run make-signoff-7 unless named otherwise; none fails a limit of the specification.
+These items stay open, each with its figure from make-signoff-10 unless named otherwise.
 
-- The top's analysis through the engine views and flat timing of both final netlists are up to 4.20 ps apart on
-  register paths through engine pins and 3.51 ps on port paths (check-boundary, boundary-2), against that check's
-  own 2 ps bar; the largest is a setup path at FF with 738 ps of slack, and the hold rows over 2 ps are pessimistic
-  in the top's analysis. The cause read is the views' lumped pin load against the flat RC net. Flat timing passes
-  in every mode, with hold +4 ps at FF and +19 ps at SS (check-flat-11).
-- The top's registers spread 75.0 ps at SS without derates (74.0 ps in sign-off), against the clock plan's 50 ps
-  aim; the tree is balanced on placement parasitics.
+- The top's hold margin is +2.10 ps at FF in every mode, from ``u_dist.half[1].far_data[9]`` to
+  ``u_engine7/bcast_data[9]`` (leshan_eq-signoff-18). Sign-off passes it, but it is under the 3 ps at FF that the
+  specification asks of sign-off (section Hold buffers). The engine's hold margin is +6.06 ps at FF
+  (eq_engine-signoff-16).
+- ``make check-boundary``, which holds the top's analysis through the engine views against flat timing of both
+  final netlists, has no result on this layout and counts as failed. On the same RTL at release 1.2's outline it
+  failed with register rows up to 3.18 ps apart against its own 2 ps bar (boundary-3), and at release 1.2 with up
+  to 4.20 ps (boundary-2). Flat timing passes in every session (check-flat-12).
+- The top's registers spread 60.2 ps at SS without derates (clock-census-1; 56.9 ps in sign-off), against the clock plan's 50 ps
+  aim. The tree is balanced on placement parasitics.
 - Sign-off's macro entry takes one Liberty file a corner, so it times the engines with their late view at SS and TT
-  and their early view at FF; ``make check-pair`` times both views of each corner together at SS and FF in every
-  mode and passes (check-pair-2: setup +133.8 ps at SS, hold +3.8 ps at FF).
-- The top's hold margin is +3.80 ps at FF (ADC inputs), the engine's +3.76 ps at FF (eq_engine-signoff-13).
-- The slew and hold ECO's detailed route stopped on ``ERROR DRT-1231`` once in make-signoff-7 and passed at its
-  second attempt, as in every top build of release 1.1; the cause is not found.
-- Mutants: three survive at the top that no test at the ports can catch, and two at the engine that no input
-  sequence allowed by the interface reference makes visible; the bars are met.
+  and their early view at FF. ``make check-pair`` times both views of each corner together at SS and FF in every
+  mode and passes on leshan_eq-eco-5 (check-pair-3: setup +203.4 ps at SS, hold +2.1 ps at FF), as does flat
+  timing of both final netlists (check-flat-12: hold +2 ps at FF and +18 ps at SS).
+- The slew and hold ECO's detailed route passed at its first attempt, without ``ERROR DRT-1231``, in
+  eq_engine-route-15 and in leshan_eq-eco-5. That error has stopped earlier builds of both levels, and its cause is
+  not found.
+- Mutants: four survive at the top (leshan_eq-signoff-18), three that no test at the ports can catch and one in the
+  memory-test hold term of ``eq_acc`` that no test found so far catches, and two at the engine
+  (eq_engine-signoff-16) that no input sequence allowed by the interface reference makes visible. The bars are met.

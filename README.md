@@ -11,54 +11,119 @@ engine partition `eq_engine`, hardened once and placed eight times, and the top 
 
 ![Top level as routed: eight engines in one row over the south spine, metal layers M1 to M9](doc/leshan_eq_route.png)
 
-The picture is the top's GDS of release 1.2 (make-signoff-7: the top judged by leshan_eq-signoff-14, with the engine
-of eq_engine-signoff-13), drawn by scripts/gds_picture.py with the metal layers only (doc/eq_engine_route.png is the
-engine alone, and doc/leshan_eq_place.png the placed top with its cells coloured by unit and a legend naming each
-unit); `make pictures` drew all three from that run. doc/ir/eq_engine_*_signoff-13.png and
-doc/ir/leshan_eq_*_signoff-14.png are the per-rail IR maps at the virus load of make-signoff-7, written by
-scripts/check_targets.py (check-targets-8) from signoff's voltage files of eq_engine-signoff-13 and
-leshan_eq-signoff-14; the older maps in doc/ir are named with their runs.
+The picture is the top's GDS of make-signoff-10 (the top of leshan_eq-eco-5 judged by leshan_eq-signoff-18, with
+the engine of eq_engine-signoff-16), drawn by scripts/gds_picture.py with the metal layers only (doc/eq_engine_route.png
+is the engine alone, doc/eq_engine_place.png the placed engine and doc/leshan_eq_place.png the placed top, with
+their cells coloured by unit and a legend naming each unit); `make pictures` drew all four from that run.
+doc/ir/eq_engine_*_signoff-16.png and doc/ir/leshan_eq_*_signoff-18.png are the per-rail IR maps at the virus load of make-signoff-10, written by scripts/check_targets.py (check-targets-9) from signoff's voltage files of those two sign-offs. The older maps in doc/ir are named with their runs.
+
+## Status of main: the mended design laid out again at the 54% engine outline (make-signoff-10), SIGNOFF PASS at both levels; the top's 3 ps hold target is a listed miss; release 1.2 stays the last release
+
+Main holds the RTL with release 1.2's five design faults mended (a readout that falls due after a write of
+`BIST[0]`, a memory test after the input has stopped, a failed result kept into the next test, the error-event
+post-processor, and the bridge's hold counter) and the post-processor that judges an event by the change of the
+squared slicer error (doc/specification.rst, section Error-event post-processor). The engine's outline is derived at
+54% for that netlist (4,750 um2 of synthesized standard cells), which gives an engine of 57.78 x 218.16 um and a top of
+552.42 x 276.21 um, within the specification's die-area limits of 12,800 um2 and 155,000 um2. Each fault has a test
+that fails on the RTL before its mend, in the project's testbench or, for the bridge's counter, the four-state
+check (runs/design-faults-1.rst); the floorplan check
+prints `FAIL utilization 58.5%` on release 1.2's outline with the new netlist and passes at 53.9% on the new one.
+
+make-signoff-10 (runs/make-signoff-10.rst) laid both levels out from a clean clone of 28a608c with an empty build
+folder: `make -j6 signoff NUM_CORES=12 SIGNOFF_ENGINE_CORES=3 SIGNOFF_ARGS=--record`, engine 15:55 to 17:01 UTC and
+top 17:19 to 18:29. The commits pulled into the clone during the run change documents and records, the top's bump
+file (rewritten by flow/leshan_eq/bumps.tcl from this run's floorplan before the top's sign-off read it) and
+flow/scripts/eco_size.tcl. The top's first sign-off (leshan_eq-signoff-17) failed `electrical` on one output port,
+`scan_out[24]` at 344 ps against 320 ps at SS, which the slew and hold ECO had left because it did not handle ports.
+With that mended (9d5bf05, e6bdd7f), `make top-eco` ran the top's three ECO stages again from its routed database
+(leshan_eq-eco-5), and the top was finished, signed off and checked again. A make left running from the first start
+also rebuilt the engine's route stage with the new script (route, ECOs, finish), and its final database came out
+bit for bit the one that eq_engine-signoff-16 had judged. Verdicts:
+
+- **SIGNOFF PASS eq_engine** (eq_engine-signoff-16): setup +16.9 ps at SS, hold +6.06 ps at FF, 29 passed.
+- **SIGNOFF PASS leshan_eq** (leshan_eq-signoff-18): setup +203.4 ps at SS, hold +2.1 ps at FF, 30 passed.
+- The project's checks on the same builds (checks-13): check-fourstate, check-eepp (57,000 windows, 0
+  mismatches), check-scan (4 engine and 37 top chains), check-spares at both levels, power-activity (virus against
+  workload: block 1.312, one engine 1.253), check-targets (13 of 13, utilization 53.9%), flat timing and check-pair in
+  all six sessions pass. check-pins passes against this run's own tables (runs/pins-make-signoff-10) and, as it must,
+  fails against release 1.2's (15, 20 and 12 differences at the engine, the top and the abstract). check-boundary had not ended when this
+  work landed (its top-side tables were written, its flat-side sessions were still running), so it has no result on
+  this layout and counts as failed; see Open items.
+
+The table holds make-signoff-10's figures (layout of 28a608c; later commits change documents, records, the top's
+bump file and the slew and hold ECO script).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| engine setup and hold, every mode, SS/TT/FF | no negative slack | setup +16.9 ps at SS, hold +6.06 ps at FF | eq_engine-signoff-16 |
+| top setup and hold, every mode, SS/TT/FF | no negative slack | setup +203.4 ps at SS, hold +2.1 ps at FF (+18.2 ps at SS) | leshan_eq-signoff-18 |
+| hold margin at FF (specification, section Hold buffers) | at least 3 ps in sign-off | engine +6.06 ps; top +2.1 ps, **missed**, listed in signoff/pending (top_hold_margin) | eq_engine-signoff-16, leshan_eq-signoff-18 |
+| flat timing, both netlists and parasitics | no negative slack | all six sessions pass: setup func SS +17 ps, hold +2 ps at FF, +18 ps at SS | check-flat-12 |
+| the top with both engine views of a corner | no negative slack | all six sessions pass: setup +203.4 ps at SS, hold +2.1 ps at FF | check-pair-3 |
+| engine routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | eq_engine-signoff-16 |
+| top routing, DRC, LVS | clean | 0 routing markers, DRC 0, LVS passes | leshan_eq-signoff-18 |
+| clocks | slew 60 ps, port skew 50 ps | engine 32.1 ps and 21.6 ps; top 39.0 ps and 13.1 ps | eq_engine-signoff-16, leshan_eq-signoff-18 |
+| output slew | 320 ps | top 311 ps at SS (`scan_out[24]` 279 ps at TT) | leshan_eq-signoff-18 |
+| IR drop at the virus load | engine 0.6%, top 1.8%, both 2.4% | engine 0.38% (2.69 mV); top 0.96% (6.69 mV); both 1.34% | eq_engine-signoff-16, leshan_eq-signoff-18, check-targets-9 |
+| power at the virus load (TT) | (reported) | top 190.0 mW with each engine at 21.76 mW | leshan_eq-signoff-18 |
+| power virus against workload | at least 1.2 times | whole block 1.312 (194.8 mW against 148.5 mW), one engine 1.253 | power-virus-10 |
+| throughput | at least 53.125 symbols per cycle | 53.125 | bench `+test=workload`, make-signoff-10's sign-offs |
+| testbench | every run passes | bench and gate-level items all pass: engine 15 and 24, top 16 and 24, `+test=post_cursor` among them | eq_engine-signoff-16, leshan_eq-signoff-18 |
+| coverage | 90% of lines and branches | engine 99.7% and 98.8%, top 99.8% and 99.5%, after the listed exclusions (the lines left are rtl/eq_eepp.sv:163 and 164) | make-signoff-10's sign-offs |
+| mutants | 85%, control 70% | engine 30 of 30, control 18 of 20; top 28 of 30, control 18 of 20 | make-signoff-10's sign-offs |
+| engine cells | planned about 32,400 at 4 taps (the requirements' 25,000 is an estimate) | 35,623 synthesized (41,016 at 5 taps, taps5-synth-1), 41,301 placed and routed | eq_engine-signoff-16 |
+| top cells | planned about 11,000 | 12,642 synthesized, 19,168 placed and routed | leshan_eq-signoff-18 |
+| die area | engine at most 12,800 um2, top 155,000 um2 | 12,605 um2 (57.78 x 218.16 um); 152,584 um2 (552.42 x 276.21 um) | make-signoff-10's sign-offs (goals) |
+| partition utilization | 54% at floorplan, within 3 points | 53.9% (4,750 um2 over 8,808 um2) | scripts/check_floorplan.tcl on eq_engine-route-15, check-targets-9 |
+| SLVT share | at most 25% of cells | engine 6.6%, top 7.5%, all levels 6.6% | check-targets-9 |
+| channels between engines | at most 12 um | 10.04 um (9.94 um at the ends) | check-targets-9 |
+| spine wires at the worst cut | within the capacity of M2, M4 and M6 | 1,351 routed wires against 2,516 (x = 229 um) | check-targets-9 |
+| the engine's timing views against the routed engine | no figure optimistic by more than 2 ps | view check passes at all three corners | eq_engine-views-3 |
+
+Open items of main (the items of release 1.2 below that name its runs describe release 1.2):
+- check-boundary has no result on make-signoff-10 (above) and counts as failed; it failed on make-signoff-9
+  (boundary-3: 42 register rows, all on engine outputs, 2.01 to 3.18 ps apart against its 2 ps bar, two SS hold rows
+  optimistic in the top's analysis by up to 2.95 ps) and on release 1.2 (boundary-2). It stands in signoff/pending as
+  check_boundary. Flat timing passes in every session (check-flat-12), so no limit of the specification is at stake.
+- **The top's hold margin misses the specification's 3 ps at FF** (section Hold buffers): sign-off reads +2.1 ps, on
+  engine 7's broadcast inputs (`u_engine7/bcast_data[9]`), against +3.8 ps at release 1.2; sign-off itself passes at
+  0 ps. It stands in signoff/pending as top_hold_margin, after one attempt. The slew and hold ECO aims at 4 ps, but
+  its own hold estimate after its delay cells (-30.5 ps) counts the new nets without parasitics and is not a usable
+  figure.
+- The top's hand-off views were not made for make-signoff-10 (`make handoff` was stopped to leave the cores to the
+  checks), so the engine's views are the delivered views of this layout and the top's are not. The integration notes
+  say which of their figures are still release 1.2's.
+- After the slew and hold ECO script changed, the run's later stages were taken by hand: the top's route stamp
+  renewed, `make top-eco`, `make top-finish`, and the top's sign-off and the checks by their own commands. A make left
+  from the first start rebuilt the engine's route stage with the new script, and its final database is bit for bit
+  the one signed off. A `make signoff` of main from a clean checkout has not been made.
+- The SLVT share rose from 1.3% (engine) and 4.2% (top) at release 1.2 to 6.6% and 7.5%, within the 25% limit; the
+  engine's IR drop rose from 0.28% to 0.38%, at the SRAMs' clock buffer near its north edge. Neither cause was read.
+- Mutants: signoff/pending lists the survivors of both levels, among them the memory-test mend's `test_hold` term at
+  the top, which no test found catches; the bars are met.
 
 ## Release 1.3 (spare cells, metal-programmable revision, metal-only change flow): in progress, not released
 
 Release 1.3 adds spare cells at both levels and a layout revision in `ID[15:8]` that a metal-only change can raise
 (doc/specification.rst, sections Spare cells and Layout revision; doc/integration.rst, section Spare cells and
 metal-only changes), and the scripted metal-only change flow (`make eco-pick`, `eco-metal`, `eco-signoff`,
-`eco-engine-into-top` in flow/eco.mk). Its base is not yet built by a passing release run, so **release 1.2 stays
-the release** (below). What this work holds, and what it does not:
+`eco-engine-into-top` in flow/eco.mk). make-signoff-10 builds main with the spares, and both levels' spare checks
+pass on it (above). No release run (`--release`, the hand-off views, a release note) has been made of it, so
+release 1.2 stays the release.
 
-- Closed in the design: the spare clusters (flow/scripts/spares.tcl, the cover in flow/scripts/spare_sites.py), the
-  revision's sixteen kept tie cells (rtl/eq_revision.sv, the RTL change with the plan's section Spare cells and
-  metal-only changes as its reason), `make check-spares` (count, mix, distances, supplies, as placed, revision
-  pairs; in `make checks`, CI's engine check and a planted fault), the scan and floorplan checks counting spare
-  flops apart (with a planted fault of a functional flop off its chain), `make check-pins` against release 1.2's pin
-  tables (runs/pins-1.2), and the review of the plan (doc/design_review.rst, CR-17 to CR-34).
-- The candidate build make-signoff-8 (runs/make-signoff-8.rst, from a0e4487) is **not signed off**: its engine's
-  sign-off fails `faults`, because the spare check fails on its final database (one clock buffer that the tree hook
-  places, `clkbuf_sram_0`, lies 21.90 um from a cluster against 20 um). The cover's fix is f96131d (the hook's places
-  are covered; 14.71 um at the farthest after the tree on a dev build); the release run must be made again from a
-  commit that holds it. Every other engine check passed, and the engine meets its budgets (setup +20.1 ps, hold
-  +3.87 ps at FF, 1,458 hold buffers, 5,100.2 um2).
-- make-signoff-8's top (leshan_eq-signoff-15) fails only `levels`, because the engine's sign-off failed. Its own
-  spare check fails too: six cells that the repairs added after placement lie over 20 um from a cluster (the
-  farthest a hold buffer at 20.42 um); be41ec9 covers every row site of the spine instead. Against make-signoff-7
-  the top meets its setup (+131.2 ps), area (3,063.9 um2) and power (184.28 mW at the virus load) budgets and misses
-  two at this first build: hold +2.61 ps at FF (budget +3 ps) and 911 hold buffers (budget 878). Both levels' pins,
-  pin order and outline equal release 1.2's (`make check-pins`). The run's flat timing and other checks had not
-  ended when this session stopped.
-- The change flow was tried on make-signoff-8's engine, which is not a release build, so this is not the
-  rehearsal of the issue (runs/eco-engine-1.rst): the stage ran, refused a different database by its
-  fingerprint, kept every base layer (and the base fingerprint) unchanged, and changed M5 and M6 as well (the upper
-  layers are a goal, missed at this first attempt, from the router's first pass over the routed database), and
-  its sign-off passed every check, `[frozen]` included, but `faults` (the base's spare miss) and `record` (no row
-  for the change yet). One spare buffer 4.91 um from a path with 20.1 ps of setup slack cost 17.5 ps at SS.
-  A scratch revision flip at the top was started on the candidate and had not finished its route when the
-  session stopped.
-- Open: the release run and `--release` at both levels, the rehearsal on the release build (both levels' changes,
-  the changed engine in the top, the revision flip, the trial's cost), the top's hold and hold-buffer budgets (above), and a CI run
-  alone (ci-rehearsal-15 took 22.6 minutes beside a build).
+- In the design: the spare clusters (flow/scripts/spares.tcl, the cover in flow/scripts/spare_sites.py), the
+  revision's sixteen kept tie cells (rtl/eq_revision.sv), `make check-spares` (count, mix, distances, supplies, as
+  placed, revision pairs, in `make checks`, CI's engine check and a planted fault), and the scan and floorplan checks
+  counting spare flops apart.
+- The patches eco/eq_engine_rehearsal.patch, eco/eq_engine_trial.patch and eco/leshan_eq_revision.patch and their
+  sign-off configurations in signoff/eco/ were written by `make eco-pick` from make-signoff-8's databases, built at
+  a0e4487 (fingerprints in runs/make-signoff-8-fingerprints.txt), and run against those databases with the change
+  flow of 516a1ab (runs/eco-engine-1.rst). make-signoff-10's layout has other cell names and places, so they do not
+  apply to it. They stay in the tree, outside the build and CI.
+- Open: the release run and `--release` at both levels, the metal-only change rehearsal on the release build (both
+  levels' changes, the changed engine in the top, the revision flip, the trial's cost).
 
-## Status: release 1.2 is the signed-off release (SIGNOFF PASS at both levels in make-signoff-7 and under `--release`); one project check, check-boundary, fails as a listed miss; release 1.1 is superseded
+## Release 1.2, the last release (SIGNOFF PASS at both levels in make-signoff-7 and under `--release`); release 1.1 is superseded
 
 Release 1.2 (doc/release_1.2.rst) is built by make-signoff-7 (runs/make-signoff-7.rst): one `make -j6 signoff
 NUM_CORES=12 SIGNOFF_ENGINE_CORES=3 SIGNOFF_ARGS=--record` from a clean clone of commit 9a546a8 with an empty build
@@ -213,8 +278,9 @@ clone of ddd4ce3 (make signoff's new targets, the renewed record) passed in 31.6
 the top's release run and `make handoff` (ci-rehearsal-14). With the spare cells, the revision and the spare check
 in CI's engine check, a clean clone of f0e90de passed in 22.6 minutes with `NUM_CORES=3`, beside a release build's
 engine route at eight threads (ci-rehearsal-15), and a clean clone of be41ec9 (the top's whole-spine spare cover)
-in 26.1 minutes beside the candidate's top sign-off (ci-rehearsal-17); a run alone has not been made, and later
-commits change records and documents only.
+in 26.1 minutes beside the candidate's top sign-off (ci-rehearsal-17). A clean clone of c94235c passed in 27.7 minutes
+beside make-signoff-9 (ci-rehearsal-19), and one of a73aa5f (the 54% outline and its bump file) in 28.4 minutes
+beside make-signoff-10's top build (ci-rehearsal-20); a run alone has not been made.
 
 | target | what it does |
 |---|---|
@@ -226,7 +292,7 @@ commits change records and documents only.
 | `make checks` | four-state reset simulation, scan shift simulation, the spare check of both levels (check-spares), outline, pins and pin order against make-signoff-10's layout (check-pins, runs/pins-make-signoff-10), the power virus against the workload (whole block and one engine), flat timing, targets that sign-off does not measure, the top with both engine views of a corner (check-pair), the top's analysis against flat timing through the engine pins (check-boundary) |
 | `make eco-pick`, `eco-metal`, `eco-signoff`, `eco-engine-into-top` | the metal-only change flow on a released level: patches from the released database, the stage that applies a patch as a flow variant (fingerprint check, incremental route with the DRT-1231 retry, report, GDS, mask comparison), the change's own sign-off, and a changed engine in a copy of the released top (doc/integration.rst, section Spare cells and metal-only changes) |
 | `make handoff` | the hand-off views of both levels and their check (see above); `-j9` runs the eighteen timing sessions side by side |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the checks; under `make -j6` the engine's sign-off runs beside the top's build on `SIGNOFF_ENGINE_CORES` cores, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv (make-signoff-7 ran `make -j6 signoff NUM_CORES=12 SIGNOFF_ENGINE_CORES=3 SIGNOFF_ARGS=--record`) |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at each level, then the checks; under `make -j6` the engine's sign-off runs beside the top's build on `SIGNOFF_ENGINE_CORES` cores, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv (make-signoff-10 ran `make -j6 signoff NUM_CORES=12 SIGNOFF_ENGINE_CORES=3 SIGNOFF_ARGS=--record`) |
 
 Stages rerun when the content of their inputs changes (checksums in build/*/stamps), not their dates. Every top
 target depends on the engine's delivered views (build/handoff/eq_engine), so it rebuilds the engine and its views
